@@ -1,0 +1,200 @@
+mmoe_tower interface
+====================
+
+This is what is seen at the ports and registers of ``mmoe_tower``. It is
+complete enough to verify from. The function behind it is in the
+specification (doc/specification.rst).
+
+Ports
+-----
+
+=====================  ===  =====  ==========  ============================================
+Port                   Dir  Width  Clock       Use
+=====================  ===  =====  ==========  ============================================
+``clk``                in   1                  core clock, 941 ps
+``rst_n``              in   1      ``clk``     core reset, synchronous, active low
+``axi_clk``            in   1                  AXI4-Lite clock, ``clk`` divided by 2
+``s_axi_aresetn``      in   1      ``axi_clk`` AXI reset, synchronous, active low
+``sample_in_data``     in   256    ``clk``     one beat, 32 features
+``sample_in_first``    in   1      ``clk``     high on beat 0 of a sample
+``sample_in_valid``    in   1      ``clk``     beat offered
+``sample_in_ready``    out  1      ``clk``     beat accepted when valid and ready are high
+``task_out_data``      out  256    ``clk``     one task's 32 output bytes
+``task_out_task``      out  2      ``clk``     task of the beat, 0 to 3
+``task_out_valid``     out  1      ``clk``     beat offered
+``task_out_ready``     in   1      ``clk``     beat taken when valid and ready are high
+``s_axi_awaddr``       in   16     ``axi_clk`` write address
+``s_axi_awprot``       in   3      ``axi_clk`` ignored
+``s_axi_awvalid``      in   1      ``axi_clk``
+``s_axi_awready``      out  1      ``axi_clk``
+``s_axi_wdata``        in   32     ``axi_clk``
+``s_axi_wstrb``        in   4      ``axi_clk``
+``s_axi_wvalid``       in   1      ``axi_clk``
+``s_axi_wready``       out  1      ``axi_clk``
+``s_axi_bresp``        out  2      ``axi_clk`` OKAY (0) or SLVERR (2)
+``s_axi_bvalid``       out  1      ``axi_clk``
+``s_axi_bready``       in   1      ``axi_clk``
+``s_axi_araddr``       in   16     ``axi_clk`` read address
+``s_axi_arprot``       in   3      ``axi_clk`` ignored
+``s_axi_arvalid``      in   1      ``axi_clk``
+``s_axi_arready``      out  1      ``axi_clk``
+``s_axi_rdata``        out  32     ``axi_clk``
+``s_axi_rresp``        out  2      ``axi_clk`` OKAY (0) or SLVERR (2)
+``s_axi_rvalid``       out  1      ``axi_clk``
+``s_axi_rready``       in   1      ``axi_clk``
+``scan_en``            in   1                  scan shift enable, 0 in functional mode
+``scan_in``            in   16                 chain inputs
+``scan_out``           out  16                 chain outputs, low in the RTL
+=====================  ===  =====  ==========  ============================================
+
+Every output except ``scan_out`` comes from a flop. In the RTL ``scan_in``
+is unread and ``scan_out`` is tied low. The chains are stitched in the
+layout.
+
+Sample-in stream
+----------------
+
+A sample is two beats. Beat 0 carries features 0 to 31 and has
+``sample_in_first`` high. Beat 1 carries features 32 to 63 and has it low.
+Feature ``k`` of a beat is in bits ``[8k+7:8k]``. A beat is accepted in a
+cycle in which ``sample_in_valid`` and ``sample_in_ready`` are both high.
+
+=============================  ===============================  ==================================================
+Intake expects                 Accepted beat                    Outcome
+=============================  ===============================  ==================================================
+beat 0                         ``sample_in_first`` high         taken as beat 0
+beat 0                         ``sample_in_first`` low          discarded, ``FRAMING_ERRORS`` counts it
+beat 1                         ``sample_in_first`` low          taken as beat 1, the sample is complete
+beat 1                         ``sample_in_first`` high         the held beat 0 is discarded and counted, the new beat is taken as beat 0
+=============================  ===============================  ==================================================
+
+After either reset of the core domain the intake expects beat 0.
+``sample_in_ready`` is low while the sample buffer is full, in the cycle
+after any accepted beat, and while ``rst_n`` or its registered copy is low.
+A sender may hold ``sample_in_valid`` high and change data only after a
+handshake. The intake never drops a complete sample.
+
+Task-out stream
+---------------
+
+Each sample leaves as four beats in task order 0, 1, 2, 3, with
+``task_out_task`` giving the task. Samples leave in arrival order. Data and
+task are stable while ``task_out_valid`` is high and ``task_out_ready`` is
+low. ``task_out_valid`` may stay high across the beats of a sample and
+across samples. ``task_out_valid`` is low while ``rst_n`` or its registered
+copy is low, and samples not fully sent when a core reset is sampled are
+dropped.
+
+AXI4-Lite
+---------
+
+The slave has 16-bit byte addresses and 32-bit data. Address bits 1 and 0
+are ignored. ``AWPROT`` and ``ARPROT`` are ignored. One write and one read
+can be outstanding, and they are performed in the core domain one at a
+time. If a read and a write both wait when the core side is free, the write
+is performed first. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``).
+A write is performed once both its address and data have been accepted, in
+either order.
+
+Register map
+~~~~~~~~~~~~
+
+=======  ==================  ====  ===========  ===============================================
+Offset   Name                Kind  Reset        Fields
+=======  ==================  ====  ===========  ===============================================
+0x0000   ``ID``              RO    0x4D4D4F45   constant
+0x0004   ``CONTROL``         RW    0x00000001   [0] ``HOLD``: stops sample starts
+0x0008   ``STATUS``          RO    see fields   [0] ``IDLE``, [1] ``HOLD``, [12:8] samples in the
+                                                sample buffer (0 to 16), [19:16] samples in the
+                                                output buffer (0 to 8)
+0x000C   ``LANES``           RO    ``L``        lanes per expert group
+0x0010   ``SAMPLES_IN``      RO    0            complete samples taken by the intake, wraps
+0x0014   ``SAMPLES_OUT``     RO    0            samples whose beat 3 was taken, wraps
+0x0018   ``FRAMING_ERRORS``  RO    0            beats discarded by the framing rule, wraps
+0x001C   ``CONFIG_ERRORS``   RO    0            configuration accesses refused because the
+                                                tower was not held and idle, wraps
+0x0020   ``WINDOW``          RW    0            [8:0] ``INDEX``, [12] ``GATE``, [31] ``WRITE``;
+                                                a write runs a window command
+0x0040   ``EXPERT_SCALE[e]`` RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; expert
+                                                ``e = 0..7`` at 0x0040 + 4e
+0x0060   ``TASK_SCALE[t]``   RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; task
+                                                ``t = 0..3`` at 0x0060 + 4t
+0x0080   ``STAGE[i]``        RW    0            bits ``[32i+31:32i]`` of the 256-bit staging
+                                                register, ``i = 0..7`` at 0x0080 + 4i
+=======  ==================  ====  ===========  ===============================================
+
+Bits not named read as 0 and are ignored on write. ``WSTRB`` selects the
+bytes written in ``CONTROL``, ``EXPERT_SCALE``, ``TASK_SCALE`` and ``STAGE``.
+A write to ``WINDOW`` takes all of ``WDATA`` whatever its strobes. Every
+counter is 32 bits and wraps.
+
+Window commands
+~~~~~~~~~~~~~~~
+
+A write to ``WINDOW`` moves one 256-bit word between the staging register
+and the weight macros. ``WRITE = 1`` copies the staging register into the
+macros, ``WRITE = 0`` reads the macros into the staging register. The write
+response is given after the copy is done.
+
+* ``GATE = 0``: expert weight word ``(s, f)`` with ``INDEX = 64s + f``,
+  ``s = 0..7``. Staging byte ``b`` is byte ``b`` of the word (see Weight
+  layout in the specification).
+* ``GATE = 1``: gate word ``f = INDEX``, which must be below 64.
+
+Access rules
+~~~~~~~~~~~~
+
+The rules are applied in this order, and the first that matches decides.
+
+=========================================================  ========  ========================================
+Access                                                     Response  Effect
+=========================================================  ========  ========================================
+any access while the core domain is in reset               SLVERR    none; reads return 0
+address not in the map                                     SLVERR    none; reads return 0
+write to an RO register                                    SLVERR    none
+write to ``WINDOW`` with ``GATE = 1`` and ``INDEX >= 64``  SLVERR    none
+write to ``WINDOW``, ``EXPERT_SCALE`` or ``TASK_SCALE``    SLVERR    none; ``CONFIG_ERRORS`` counts it
+while ``HOLD`` is clear or the array is not idle
+any other read                                             OKAY      returns the register
+any other write                                            OKAY      the register is written, or the
+                                                                     window command is run
+=========================================================  ========  ========================================
+
+Reads of the scale registers and the staging register, and writes of
+``CONTROL`` and ``STAGE``, are accepted at any time. Setting ``HOLD`` while
+a sample computes lets it finish, and ``STATUS.IDLE`` rises once its last
+output byte is in the output buffer.
+
+Collisions
+----------
+
+===================================================  ===============================================
+Requests that meet                                   Outcome
+===================================================  ===============================================
+sample complete, ``HOLD`` set                        the sample waits in the sample buffer
+``HOLD`` cleared while samples wait                  the oldest starts in the next free start slot
+scale or window write while a sample computes        SLVERR, no effect
+scale or window write while ``HOLD`` is clear        SLVERR, no effect, even when idle
+window command and a queued sample                   cannot meet: ``HOLD`` blocks the start
+read and write on the same register, both waiting    the write is performed first
+sample buffer full                                   ``sample_in_ready`` stays low
+output buffer full                                   no sample starts; the sample buffer fills
+output sink stalled with samples in the array        the array finishes them into the free slots
+``rst_n`` low during an AXI access                   the access ends with SLVERR
+``rst_n`` low during an AXI window command           SLVERR; the macro word may or may not be written
+``s_axi_aresetn`` low during an AXI access           the access is dropped with no response
+``rst_n`` low in mid-sample                          every sample in the tower is dropped
+``s_axi_aresetn`` low in mid-sample                  no effect on samples
+===================================================  ===============================================
+
+Resets at the ports
+-------------------
+
+A reset of either domain is sampled at the clock edge of its domain. In the
+first reset cycle a handshake on that domain's ports can still complete, and
+its transfer is dropped with the domain's state. From the second reset cycle
+until the registered reset rises again, the ready and valid outputs of that
+domain are low. The AXI front end answers an access with SLVERR while
+the core is in reset, even when ``rst_n`` was low for a single ``clk`` edge
+between two ``axi_clk`` edges, because the core holds its reset indication
+for two ``clk`` cycles.

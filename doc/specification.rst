@@ -1,0 +1,296 @@
+mmoe_tower specification
+========================
+
+The tower is one of 32 identical multi-gate mixture-of-experts units of the
+HILLSIDE-MMOE recommendation inference accelerator. It takes a sample of 64
+INT8 features from the shared-bottom block, runs eight 64x32 INT8 experts and
+four 8-way gates over it, and sends four 32-byte task outputs to the task
+heads. It is hardened as one flat ASAP7 block, ``mmoe_tower``, closed at
+941 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
+
+Ports, registers and the outcome of every collision are given in the
+interface specification (doc/interface.rst). This document gives the
+function, the schedule, the arithmetic, the memories, the clocks and resets,
+and the physical plan.
+
+Data flow
+---------
+
+A sample is processed in nine phases of 64 cycles that follow each other with
+no idle cycle. A new sample can start every 576 cycles while samples wait.
+
+#. Gate phase. Feature ``f`` of the sample is broadcast to all 32 lanes in
+   cycle ``f`` of the phase. Lane ``(e, j)`` (expert group ``e``, lane ``j``
+   of the group) multiplies it by the gate weight ``Wg[j][e][f]``, byte
+   ``4e + j`` of gate word ``f``. After 64 cycles the lanes hold the 32 gate
+   logits, lane ``(e, j)`` holding task ``j``'s logit for expert ``e``.
+#. Passes ``p = 0..7``. Lane ``(e, j)`` computes output ``o = 4p + j`` of
+   expert ``e``, the sum over ``f`` of ``x[f] * We[e][o][f]``, reading
+   weight word ``(p, f)``.
+#. At the end of each phase every accumulator is copied to its lane's 24-bit
+   result register, and the accumulator starts the next phase with no gap.
+#. Requantize. Each expert group has one requantizer, which takes its four
+   result registers in four cycles. It applies the expert's scale and shift
+   (passes) or the task's scale and shift (gate phase, lane ``j`` is task
+   ``j``), rounds half to even and saturates to INT8. Expert outputs then
+   get ReLU. Gate logits are INT8 in sixteenths.
+#. Softmax, after the gate phase only, per task over its eight logits. All
+   32 gates are registered before the first requantized result of pass 0
+   reaches the reducers.
+#. Combine. In requantizer cycle ``k`` the eight groups deliver
+   ``y[e][4p + k]``. Each of the four task reducers forms the sum over ``e``
+   of ``g[t][e] * y[e][o]``, divides it by 256 with round half to even,
+   saturates it and writes the byte into the output buffer.
+#. Out. When a sample is complete its four beats leave in task order 0 to 3.
+
+Size parameter
+~~~~~~~~~~~~~~
+
+``LANES_PER_GROUP`` (``L``) is 4 in the hardened block and may be set from 2
+to 4. A sample then takes ``64 + 64 * ceil(32 / L)`` cycles: 576 at ``L = 4``,
+768 at ``L = 3`` and 1088 at ``L = 2``. Pass ``q`` computes outputs ``L*q`` to
+``L*q + L - 1`` of every expert, and a lane whose output would be 32 or more
+is idle in that pass. The gate phase must still form 32 logits in 64 cycles,
+so below ``L = 4`` each group has ``4 - L`` gate-only multiply-accumulate
+units that compute the logits of tasks ``L`` to 3. They are fed from the gate
+word and their clock is gated off outside the gate phase.
+
+Arithmetic
+----------
+
+The reference model (model/mmoe_model.py) implements this section bit for
+bit. All values are two's complement unless stated.
+
+Inputs and weights
+~~~~~~~~~~~~~~~~~~
+
+* ``x[f]``, ``f = 0..63``: signed bytes. Beat 0 of a sample carries features
+  0 to 31 and beat 1 features 32 to 63, feature ``k`` of a beat in bits
+  ``[8k+7:8k]``.
+* ``We[e][o][f]``: signed expert weights, expert ``e = 0..7``, output
+  ``o = 0..31``, feature ``f``.
+* ``Wg[t][e][f]``: signed gate weights, task ``t = 0..3``.
+* ``ES[e]``, ``EN[e]``: the expert's scale (16 bits, unsigned) and shift
+  (5 bits, 0 to 31). ``TS[t]``, ``TN[t]``: the task's.
+
+Sums
+~~~~
+
+Every dot product is exact: ``acc = sum over f of x[f] * w[f]`` lies within
+``-2^19 .. 2^19`` and is kept in a 24-bit accumulator, which can never
+overflow.
+
+Requantize
+~~~~~~~~~~
+
+``rq(acc, S, N)`` multiplies ``acc`` by the unsigned ``S`` (a 40-bit signed
+product), divides by ``2^N`` with round half to even, and saturates the
+quotient to ``-128..127``. For ``N = 0`` the product is taken as is. Round
+half to even means: with ``q = floor(v / 2^N)`` and ``r = v - q * 2^N``,
+the result is ``q + 1`` if ``r > 2^(N-1)``, ``q + (q mod 2)`` if
+``r = 2^(N-1)``, and ``q`` otherwise. Floor rounds toward minus infinity.
+
+* Expert output: ``y[e][o] = max(0, rq(acc, ES[e], EN[e]))``, so
+  ``0 <= y <= 127``.
+* Gate logit: ``l[t][e] = rq(acc, TS[t], TN[t])``, a signed byte read in
+  sixteenths.
+
+Softmax
+~~~~~~~
+
+For each task ``t``:
+
+#. ``m = max over e of l[t][e]``.
+#. ``d[e] = m - l[t][e]``, an integer from 0 to 255.
+#. ``T[e] = EXP[d[e]]`` for ``d[e] < 128``, else 0. ``EXP`` is the table
+   below, ``EXP[k] = floor(65535 * exp(-k / 16) + 0.5)``, 16 bits unsigned.
+#. ``S = sum over e of T[e]``, from 65,535 to 524,280 (19 bits).
+#. ``R = floor(2^39 / S)``, from 1,048,592 to 8,388,736 (24 bits).
+#. ``g[t][e] = min(255, floor((T[e] * R + 2^30) / 2^31))``, an unsigned
+   8-bit fraction in 256ths.
+
+A logit that is alone at the maximum, with every other one 128 or more
+sixteenths below it, gets gate 255 and the others 0. Equal logits get equal
+gates: eight equal logits give ``S = 524,280``, ``R = 1,048,592`` and a
+gate of 32 each.
+
+``EXP[0..127]``::
+
+   65535 61564 57834 54330 51039 47946 45042 42313 39749 37341 35078 32953 30957 29081 27319 25664
+   24109 22648 21276 19987 18776 17639 16570 15566 14623 13737 12905 12123 11388 10698 10050  9441
+    8869  8332  7827  7353  6907  6489  6096  5726  5379  5054  4747  4460  4190  3936  3697  3473
+    3263  3065  2879  2705  2541  2387  2242  2107  1979  1859  1746  1641  1541  1448  1360  1278
+    1200  1128  1059   995   935   878   825   775   728   684   642   604   567   533   500   470
+     442   415   390   366   344   323   303   285   268   252   236   222   209   196   184   173
+     162   153   143   135   127   119   112   105    99    93    87    82    77    72    68    64
+      60    56    53    50    47    44    41    39    36    34    32    30    28    27    25    23
+
+Combine
+~~~~~~~
+
+``out[t][o] = min(127, rhe(sum over e of g[t][e] * y[e][o], 8))``, where
+``rhe(v, 8)`` is ``v / 256`` with round half to even as above. The sum is
+never negative, so the output byte lies in ``0..127``.
+
+Output beat
+~~~~~~~~~~~
+
+Beat ``t`` of a sample carries ``out[t][0..31]``, output ``o`` in bits
+``[8o+7:8o]``, with ``task_out_task = t``.
+
+Schedule and flow control
+-------------------------
+
+Flow control is by whole samples, so the array never stalls inside a sample.
+A sample starts only in a cycle in which all of these hold:
+
+* its last beat has been captured in the input register,
+* a slot of the output buffer is free for it,
+* the intake hold bit (``CONTROL.HOLD``) is clear,
+* the array can accept a start, which is at most once every
+  ``64 + 64 * ceil(32 / L)`` cycles.
+
+The last beat's four words are written into the sample buffer in the four
+cycles after capture, long before the gate phase first reads the word that
+holds them (word 4, near cycle 29 of the gate phase).
+
+``sample_in_ready`` comes from a flop. It is low while the sample buffer has
+no free slot, in the cycle after a beat is accepted (while the input register
+is being written into the buffer), and while the core domain is in reset.
+``task_out_valid``, ``task_out_task`` and ``task_out_data`` come from flops,
+and ``task_out_ready`` feeds only flop enables.
+
+Samples leave in the order in which they arrived. The sample buffer holds 16
+samples and the output buffer 8.
+
+Latency
+~~~~~~~
+
+Latency is counted from the cycle in which the last input beat of a sample is
+accepted to the cycle in which the first output beat of that sample is valid,
+with ``task_out_ready`` high and no other sample queued ahead. A queued
+sample also waits up to 576 cycles for each sample ahead of it, and that
+wait is not latency. The limit is 600 cycles at ``L = 4``.
+
+========================================================  ======
+Step                                                      Cycles
+========================================================  ======
+Input register and start decision                         2
+Sample buffer read, feature and broadcast registers       3
+Gate phase and eight passes                               576
+Last multiply and accumulate                              2
+Requantizer, four lanes in series, and its pipeline       6
+Reducer pipeline                                          2
+Output assembly to the first beat                         2
+Total                                                     593
+========================================================  ======
+
+The first beat can be assembled from the output buffer and a bypass of the
+last pass's results, since it needs bytes 28 to 31 of task 0.
+
+Configuration
+-------------
+
+Expert and gate weights live in the weight macros and are loaded over
+AXI4-Lite through a 256-bit staging register. Every configuration write
+(weight windows, scales and shifts) and every read-back of a macro window is
+accepted only while ``CONTROL.HOLD`` is set and the array is idle. The array
+is idle when no sample has started whose last output byte is not yet written
+into the output buffer. Finished samples that wait in the output buffer, and
+samples that wait in the sample buffer, do not make it busy. An access
+refused for this reason ends with SLVERR and has no effect.
+
+Because the hold bit also stops sample starts, a queued sample never starts
+during a load, and no sample sees a mix of old and new scales. ``HOLD`` is
+set by reset, so after either reset of the core domain no sample starts
+until software has loaded the configuration and cleared it. Weights in the
+macros survive both resets and are undefined after power-up.
+
+Weight layout
+~~~~~~~~~~~~~
+
+An expert weight word is indexed by slice ``s = 0..7`` (outputs ``4s`` to
+``4s + 3``) and feature ``f``. Byte ``4e + j`` of word ``(s, f)`` is
+``We[e][4s + j][f]``. Half 0 of the word (bytes 0 to 15, groups 0 to 3) is
+stored in weight macro ``s mod 2``, half 1 (bytes 16 to 31, groups 4 to 7) in
+weight macro ``2 + s mod 2``, both at address ``(s div 2) * 64 + f``. Adjacent
+slices therefore never share a macro, and at ``L = 3`` a pass that spans two
+slices reads both macros of a half in one cycle.
+
+Gate word ``f`` holds ``Wg[j][e][f]`` in byte ``4e + j``.
+
+Memories
+--------
+
+=====================  ======================  ===========  ==============================================
+Instance               Macro                   Organization Use
+=====================  ======================  ===========  ==============================================
+``u_weight_0..3``      ``fakeram_256x128``     256 x 128    expert weights, one port
+``u_gate_mem``         ``fakeram7_64x256``     64 x 256     gate weights, one port
+``u_sample_buffer``    ``fakeregfile_128x64``  128 x 64     16 samples of 8 words, 1R1W
+``u_output_buffer``    ``fakeregfile_128x64``  128 x 64     8 samples x 4 tasks x 4 words, 1R1W
+=====================  ======================  ===========  ==============================================
+
+Sample buffer word ``8 * slot + w`` holds features ``8w`` to ``8w + 7`` of the
+sample in that slot. Output buffer word ``16 * slot + 4t + w`` holds outputs
+``8w`` to ``8w + 7`` of task ``t``, and is written in 32-bit halves with the
+write mask.
+
+The macros have a typical timing view only, and are derated by 10% in every
+corner. The behavioural models of the kit do not match these macros' pins,
+so the project has its own (rtl/models/).
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ===================================================
+Clock      Period    Use
+=========  ========  ===================================================
+``clk``    941 ps    everything except the AXI4-Lite front end
+``axi_clk`` 1882 ps  the AXI4-Lite front end
+=========  ========  ===================================================
+
+Both clocks come from one generator outside the tower. Every rising edge of
+``axi_clk`` coincides with a rising edge of ``clk``, every second one. Paths
+between them are timed at one ``clk`` period. None is false or multicycle,
+and there are no synchronizers.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both
+are synchronous and active low. Each is registered once at the boundary and
+then distributed as a timed synchronous reset. The flops that drive a port's
+ready or valid output are reset while either the reset port or the registered
+reset is low, and never sit behind a clock gate. They fall at the first edge
+at which the reset is sampled low and stay low until the edge after the
+registered reset rises. A handshake completed in the first reset cycle is
+dropped with the rest of the domain's state. From the next cycle until the
+reset ends, no port of that domain accepts or offers a transfer.
+
+The registered reset of a domain is ORed into the enable of every clock gate
+whose flops have a reset, because a synchronous reset cannot reach flops
+behind a closed gate.
+
+A reset of one domain alone has these effects:
+
+* ``rst_n`` alone drops every sample in the tower, clears the counters,
+  scales, shifts and staging register, sets ``HOLD``, and ends every AXI
+  access that is outstanding or arrives while the core is in reset with
+  SLVERR. Weights survive. The intake then waits for a beat marked first.
+* ``s_axi_aresetn`` alone drops the AXI transactions in flight. An access
+  that had already reached the core domain may or may not take effect. The
+  core domain is unaffected otherwise, and the response of an access that
+  was in flight is discarded, never given to a later access.
+
+Modes
+~~~~~
+
+``func`` holds ``scan_en`` at 0 and runs both clocks. ``shift`` holds
+``scan_en`` at 1, with both clock ports at 10 ns from the tester. The block
+has full scan in 16 chains of nearly equal length. AXI-domain flops form
+chains of their own, so that no chain changes clock domain. Clock gates
+(``clock_gate``, an integrated clock gate with its test enable on
+``scan_en``) sit on each expert group's lanes, each requantizer, the
+reducers, the softmax, the input and output registers and the configuration
+registers.
