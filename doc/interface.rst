@@ -69,8 +69,9 @@ beat 1                         ``sample_in_first`` high         the held beat 0 
 =============================  ===============================  ==================================================
 
 After either reset of the core domain the intake expects beat 0.
-``sample_in_ready`` is low while the sample buffer is full, in the cycle
-after any accepted beat, and while ``rst_n`` or its registered copy is low.
+``sample_in_ready`` is low while the sample buffer is full, for at most four
+cycles after an accepted beat while the input register is written into the
+sample buffer, and while ``rst_n`` or its registered copy is low.
 A sender may hold ``sample_in_valid`` high and change data only after a
 handshake. The intake never drops a complete sample.
 

@@ -155,8 +155,8 @@ cycles after capture, long before the gate phase first reads the word that
 holds them (word 4, near cycle 29 of the gate phase).
 
 ``sample_in_ready`` comes from a flop. It is low while the sample buffer has
-no free slot, in the cycle after a beat is accepted (while the input register
-is being written into the buffer), and while the core domain is in reset.
+no free slot, while the input register is being written into the buffer
+after an accepted beat, and while the core domain is in reset.
 ``task_out_valid``, ``task_out_task`` and ``task_out_data`` come from flops,
 and ``task_out_ready`` feeds only flop enables.
 
