@@ -1,0 +1,131 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each worked concrete cases through it for
+one kind of failure: ordinary operation, behaviour at limits, errors and mode
+changes, and the area, timing and power budgets. A second review of the plan
+and the requirements added cases C1 to C4. Every case below held against the
+plan, and the plan was changed. The last column names the bench run,
+assertion or layout run that shows each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` is sampled low at edge E1, but a port's ready or valid comes
+       from a flop on the registered reset and falls only at E2. A beat
+       offered between E1 and E2 completes its handshake and is then lost.
+       The same holds for AXI READY, BVALID and RVALID.
+     - high
+     - Port ready and valid flops are reset from the reset port as well as
+       its registered copy. A handshake in the first reset cycle is dropped,
+       and the interface says so.
+     - runs ``core_reset`` and ``axi_reset``
+   * - R2
+     - A synchronous reset cannot reach flops behind a closed clock gate, so
+       ``task_out_valid`` keeps a stale 1 through a core reset with the sink
+       stalled, and stays unknown after power-up.
+     - high
+     - The registered reset is ORed into every clock gate enable whose flops
+       have a reset. Port valid flops are never behind a clock gate.
+     - four-state post-reset simulation, run ``core_reset`` with a stalled
+       sink
+   * - R3
+     - With the output buffer full the host sets hold and loads gate words.
+       The sink drains a sample, a slot frees, and a queued sample starts on
+       a half-loaded gate matrix.
+     - high
+     - A clear hold bit is a start condition, evaluated in the same cycle as
+       the others.
+     - run ``config``, assertion on the start rule
+   * - R4
+     - An expert scale written between the drains of pass 3 and pass 4 gives
+       a sample with half its bytes at the old scale.
+     - medium
+     - Scales and shifts are written only while held and idle, otherwise
+       SLVERR with no effect.
+     - run ``config``
+   * - R5
+     - At two lanes per group the gate phase forms only half the logits in
+       64 cycles, and a second gate phase breaks the cycle formula.
+     - high
+     - Below four lanes each group has ``4 - L`` gate-only
+       multiply-accumulate units used in the gate phase only.
+     - lanes bench at ``L`` = 2 and 3
+   * - R6
+     - At three lanes a pass needs two slices from one single-port weight
+       macro in the same cycle.
+     - high
+     - Slice ``s`` is stored in macro ``s mod 2`` of its half, so adjacent
+       slices never share a macro.
+     - lanes bench at ``L`` = 3
+   * - R7
+     - The latency table left out the four writes of the last beat, which
+       cost three cycles if the start waits for them.
+     - medium
+     - A sample counts as complete once its last beat is in the input
+       register. Its words are written long before they are read.
+     - run ``workload`` (latency figure), assertion that no feature word is
+       read before it is written
+   * - R8
+     - With both ports free the tower accepts a sample about every ten
+       cycles, so a saturated workload misses the latency goal for every
+       sample after the first.
+     - high
+     - Latency is defined for a sample with none queued ahead. The workload
+       paces eight samples for latency, then streams 24 for the cadence.
+     - run ``workload``
+   * - R9
+     - With all logic in the north band the middle column over the gate
+       macro reaches 64 to 78% density where the wide buses meet, while much
+       of the south band stays empty.
+     - medium
+     - Softmax and gate registers go above the gate macro, intake and sample
+       buffer in the west strip, output buffer and task-out logic in the east
+       strip, AXI and control registers beside the middle column.
+     - placed density by region and global-route overflow in the layout
+       runs
+   * - C1
+     - A core reset between the two beats of a sample drops beat 0. The
+       sender saw a completed handshake and sends beat 1, which a beat
+       counter takes as beat 0. Every later sample is built from halves of
+       two samples.
+     - high
+     - The sample-in stream carries ``sample_in_first``. After a reset the
+       intake discards beats until one is marked first, and counts them.
+     - run ``core_reset`` (sender that does not restart at a sample
+       boundary)
+   * - C2
+     - After a core reset the scales are cleared and the hold bit would reset
+       to 0, so samples that keep arriving start with reset scales before
+       software can reload them.
+     - high
+     - ``CONTROL.HOLD`` resets to 1. Software clears it after loading the
+       configuration.
+     - run ``core_reset`` (samples offered right after reset)
+   * - C3
+     - A one-edge ``rst_n`` pulse between two ``axi_clk`` edges drops a
+       request in the core that the AXI side never learns about, and the bus
+       hangs. After an AXI reset alone, the core's answer to an old read
+       could be taken by a new read.
+     - high
+     - The core holds a reset indication for two ``clk`` cycles, and the AXI
+       side ends every waiting or outstanding access with SLVERR while it is
+       low. The core side of the crossing is also reset by the AXI domain's
+       registered reset, so no old answer survives.
+     - runs ``core_reset`` and ``axi_reset``
+   * - C4
+     - A valid flop cleared by the reset port reloads "beat available" from
+       counts that clear only one edge later. A valid flop behind a closed
+       clock gate misses the reset edge.
+     - high
+     - Port ready and valid flops are reset while the port or its
+       registered copy is low, and are never behind a clock gate.
+     - runs ``core_reset`` and ``axi_reset`` with single-edge pulses
