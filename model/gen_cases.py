@@ -327,14 +327,15 @@ def write_case(case, results, folder):
               [word(model.pack_bytes(r.experts[e])) for r in results for e in range(EXPERTS)])
 
 
-def generate(out):
+def generate(out, verbose=True):
     for build, check in ((random_case, check_random), (extremes_case, check_extremes)):
         case = build()
         assert len(case.samples) <= 8
         results = case.run()
         check(case, results)
         write_case(case, results, out / case.name)
-        print(f"{case.name}: {len(case.samples)} samples written to {out / case.name}")
+        if verbose:
+            print(f"{case.name}: {len(case.samples)} samples written to {out / case.name}")
 
 
 if __name__ == "__main__":
