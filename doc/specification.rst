@@ -77,7 +77,7 @@ Sums
 ~~~~
 
 Every dot product is exact: ``acc = sum over f of x[f] * w[f]`` lies within
-``-2^19 .. 2^19`` and is kept in a 24-bit accumulator, which can never
+``-2^20 .. 2^20`` and is kept in a 24-bit accumulator, which can never
 overflow.
 
 Requantize
