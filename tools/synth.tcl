@@ -64,14 +64,24 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A run with the hierarchy kept serves only to count cells by unit.
+if {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)} {
+    set_keep_hierarchy -all
+}
+
 # CONSTRAINTS AND BUILD
 read_sdc -read_dir /opt/signoff $sdc
+# Port budgets count from the registers' mean clock arrival, as after the
+# clock tree. A zero latency keeps synthesis from crediting the tree's
+# depth to input paths and charging it to output paths.
+set_clock_latency 0 [all_clocks]
 synthesize -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
+report_cell_usage > $out_dir/cells_by_module.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_self_check > $out_dir/self_check.txt
