@@ -27,6 +27,7 @@ module expert_group #(
 
   // CLOCK GATES
   logic lane_clk;
+  logic result_clk;
   logic requant_clk;
   logic lane_enable;
   logic requant_enable;
@@ -44,6 +45,14 @@ module expert_group #(
     .enable      (lane_enable),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
+  );
+
+  // The result registers hold no reset flops, so their enable leaves out the reset.
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   clock_gate u_requant_gate (
@@ -94,8 +103,8 @@ module expert_group #(
       .clk        (lane_clk),
       .weight_in  (weight),
       .feature_in (feature),
+      .result_clk (result_clk),
       .first      (first_2),
-      .capture    (capture),
       .result     (sums[lane])
     );
   end
@@ -105,7 +114,7 @@ module expert_group #(
     logic unit_clk;
     logic unit_enable;
 
-    // These units hold no reset flops, so their enable leaves out the reset.
+    // No reset flops here either, so the reset stays out of the enable.
     assign unit_enable = mac_valid & mac_gate | valid_1 & gate_1 | valid_2 & gate_2;
 
     clock_gate u_unit_gate (
@@ -120,8 +129,8 @@ module expert_group #(
         .clk        (unit_clk),
         .weight_in  (gate_weight[8*unit +: 8]),
         .feature_in (feature),
+        .result_clk (result_clk),
         .first      (first_2),
-        .capture    (capture),
         .result     (sums[unit])
       );
     end

@@ -56,6 +56,7 @@ module gate_softmax (
     softmax_task u_task (
       .clk        (softmax_clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .start      (logit_valid && logit_task == 2'(t)),
       .logits_in  (logits),
       .maximum_in (maximum),

@@ -1,10 +1,10 @@
 // One multiply-accumulate lane with its own result register.
 module mac_lane (
   input  logic               clk,
+  input  logic               result_clk, // runs only at the last product of a phase
   input  logic signed [7:0]  weight_in,
   input  logic signed [7:0]  feature_in,
   input  logic               first,      // aligned with the product register
-  input  logic               capture,    // last product of a phase, aligned likewise
   output logic signed [23:0] result
 );
 
@@ -28,9 +28,8 @@ module mac_lane (
     accumulator <= sum;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture)
-      result <= sum;
+  always_ff @(posedge result_clk) begin
+    result <= sum;
   end
 
 endmodule

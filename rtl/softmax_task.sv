@@ -2,6 +2,7 @@
 module softmax_task (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [63:0] logits_in,
   input  logic [7:0]  maximum_in,
@@ -74,11 +75,20 @@ module softmax_task (
       count <= count + 5'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      logits <= logits_in;
-      maximum <= maximum_in;
-    end
+  // CAPTURE
+  // The logit and gate registers have no reset, so their enables leave it out.
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    logits <= logits_in;
+    maximum <= maximum_in;
   end
 
   // TERM LOOKUP
@@ -157,9 +167,18 @@ module softmax_task (
   assign rounded = {8'd0, low_product} + {high_product, 8'd0} + 40'h00_4000_0000;
   assign gate = rounded[39] ? 8'd255 : rounded[38:31];
 
-  always_ff @(posedge clk) begin
-    if (valid_2)
-      gates[8*expert_2 +: 8] <= gate;
+  // Gates shift in from the top, so expert 0 ends in the lowest byte.
+  logic gates_clk;
+
+  clock_gate u_gates_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (gates_clk)
+  );
+
+  always_ff @(posedge gates_clk) begin
+    gates <= {gate, gates[63:8]};
   end
 
   assign last_write = valid_2 & expert_2 == 3'd7;
