@@ -53,30 +53,20 @@ module sample_intake (
   end
 
   // SLOT ACCOUNTING
+  // The sample-in ports arrive late in the cycle, so each count is prepared
+  // from the flops for both outcomes and the completed beat only selects.
   logic [4:0] waiting_count;
-  logic [4:0] waiting_next;
-  logic [4:0] stored_next;
-  logic       filling_next;
+  logic [4:0] waiting_kept;
+  logic [4:0] waiting_grown;
+  logic [4:0] stored_kept;
+  logic [4:0] stored_grown;
   logic       complete;
 
   assign complete = second_beat;
-  assign filling_next = (filling | take_beat) & !second_beat;
-
-  always_comb begin
-    waiting_next = waiting_count;
-    if (complete & !sample_start)
-      waiting_next = waiting_count + 5'd1;
-    if (!complete & sample_start)
-      waiting_next = waiting_count - 5'd1;
-  end
-
-  always_comb begin
-    stored_next = stored_samples;
-    if (complete & !sample_release)
-      stored_next = stored_samples + 5'd1;
-    if (!complete & sample_release)
-      stored_next = stored_samples - 5'd1;
-  end
+  assign waiting_kept = sample_start ? waiting_count - 5'd1 : waiting_count;
+  assign waiting_grown = sample_start ? waiting_count : waiting_count + 5'd1;
+  assign stored_kept = sample_release ? stored_samples - 5'd1 : stored_samples;
+  assign stored_grown = sample_release ? stored_samples : stored_samples + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
@@ -87,14 +77,14 @@ module sample_intake (
       waiting_count <= 5'd0;
       sample_waiting <= 1'b0;
     end else begin
-      filling <= filling_next;
+      filling <= (filling | take_beat) & !complete;
       if (complete)
         fill_slot <= fill_slot + 4'd1;
       if (sample_start)
         start_slot <= start_slot + 4'd1;
-      stored_samples <= stored_next;
-      waiting_count <= waiting_next;
-      sample_waiting <= waiting_next != 5'd0;
+      stored_samples <= complete ? stored_grown : stored_kept;
+      waiting_count <= complete ? waiting_grown : waiting_kept;
+      sample_waiting <= complete | (waiting_kept != 5'd0);
     end
   end
 
@@ -138,18 +128,17 @@ module sample_intake (
 
   // READY
   // Ready falls for the four write cycles after a taken beat and while every
-  // slot is held. A held beat 0 already owns its slot.
-  logic writing_next;
-  logic room_next;
+  // slot is held. A held beat 0 already owns its slot, and a completed beat
+  // always starts writes, so only a taken beat needs the ports.
+  logic ready_kept;
 
-  assign writing_next = take_beat | (buffer_write & write_word != 2'd3);
-  assign room_next = filling_next | (stored_next != 5'd16);
+  assign ready_kept = !(buffer_write & write_word != 2'd3) & (filling | (stored_kept != 5'd16));
 
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_q_n)
       sample_in_ready <= 1'b0;
     else
-      sample_in_ready <= !writing_next & room_next;
+      sample_in_ready <= !take_beat & ready_kept;
   end
 
   // EVENTS

@@ -188,9 +188,8 @@ module task_output (
   logic        beat_ready;
   logic        bypass_load;
 
-  assign beat_taken = task_out_valid & task_out_ready;
-  assign start_normal = (send_state == SEND_IDLE) & !task_out_valid & (written_samples != 4'd0);
-  assign start_early = (send_state == SEND_IDLE) & !task_out_valid & (written_samples == 4'd0)
+  assign start_normal = (send_state == SEND_IDLE) & !task_out_valid & !beat_taken & (written_samples != 4'd0);
+  assign start_early = (send_state == SEND_IDLE) & !task_out_valid & !beat_taken & (written_samples == 4'd0)
                      & (send_task == 2'd0) & (output_samples != 4'd0) & early_ready
                      & !final_arrived & !final_byte;
   assign bypass_load = (send_state == SEND_BYPASS) & final_byte;
@@ -252,13 +251,19 @@ module task_output (
 
   assign buffer_read_address = {send_slot, send_task, read_word};
 
+  // The sink's ready only clears the valid flop and marks the beat taken.
+  // Every count follows a cycle later from the taken flag.
   always_ff @(posedge clk) begin
-    if (!rst_n || !rst_q_n)
+    if (!rst_n || !rst_q_n) begin
       task_out_valid <= 1'b0;
-    else if (beat_ready)
-      task_out_valid <= 1'b1;
-    else if (task_out_ready)
-      task_out_valid <= 1'b0;
+      beat_taken <= 1'b0;
+    end else begin
+      if (beat_ready)
+        task_out_valid <= 1'b1;
+      else if (task_out_ready)
+        task_out_valid <= 1'b0;
+      beat_taken <= task_out_valid & task_out_ready;
+    end
   end
 
   // OUTPUT REGISTER
