@@ -139,9 +139,9 @@ module softmax_task (
 
   // SCALE
   logic        valid_1;
-  logic [2:0]  expert_1;
+  logic        final_1;
   logic        valid_2;
-  logic [2:0]  expert_2;
+  logic        final_2;
   logic [31:0] low_product;
   logic [31:0] high_product;
   logic [39:0] rounded;
@@ -158,8 +158,8 @@ module softmax_task (
   end
 
   always_ff @(posedge clk) begin
-    expert_1 <= count[2:0];
-    expert_2 <= expert_1;
+    final_1 <= count == 5'd7;
+    final_2 <= final_1;
     low_product <= reciprocal * term_1[7:0];
     high_product <= reciprocal * term_1[15:8];
   end
@@ -181,7 +181,7 @@ module softmax_task (
     gates <= {gate, gates[63:8]};
   end
 
-  assign last_write = valid_2 & expert_2 == 3'd7;
+  assign last_write = valid_2 & final_2;
   assign busy = state != IDLE | valid_1 | valid_2;
 
 endmodule
