@@ -1,0 +1,98 @@
+# LAYOUT FLOW
+# Stages are redone when the content of their inputs changes: each stage has a
+# stamp file that holds the hashes of its inputs and is only rewritten when they differ.
+
+FLOW_DIR      ?= flow
+FLOW_DESIGN   ?= mmoe_tower
+FLOW_RESULTS  ?= build/flow
+FLOW_NETLIST  ?= build/synth/mmoe_tower.v
+FLOW_SDC      ?= constraints/mmoe_tower.func.sdc
+FLOW_THREADS  ?= 8
+FLOW_HOOK_DIR ?=
+PNR           ?= openroad -exit -no_init
+OPENROAD      ?= openroad
+PYTHON        ?= python3
+
+flow_design_dir := $(FLOW_DIR)/$(FLOW_DESIGN)
+flow_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(FLOW_RESULTS) \
+  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_HOOK_DIR=$(FLOW_HOOK_DIR)
+flow_hooks = $(if $(FLOW_HOOK_DIR),$(wildcard $(FLOW_HOOK_DIR)/*.tcl))
+flow_common = $(FLOW_DIR)/lib/common.tcl $(flow_design_dir)/setup.tcl $(FLOW_SDC) $(flow_hooks)
+
+# STAGE INPUTS
+flow_inputs_1_floorplan = $(FLOW_NETLIST) $(flow_common) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl \
+  $(flow_design_dir)/floorplan.tcl $(flow_design_dir)/pdn.tcl
+flow_inputs_2_place = $(FLOW_RESULTS)/1_floorplan.odb $(flow_common) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl
+flow_inputs_3_detail = $(FLOW_RESULTS)/2_place.odb $(flow_common) $(FLOW_DIR)/lib/detail.tcl
+flow_inputs_4_cts = $(FLOW_RESULTS)/3_detail.odb $(flow_common) $(FLOW_DIR)/lib/cts.tcl $(flow_design_dir)/clock.tcl
+flow_inputs_5_groute = $(FLOW_RESULTS)/4_cts.odb $(flow_common) $(FLOW_DIR)/lib/groute.tcl
+flow_inputs_6_route = $(FLOW_RESULTS)/5_groute.odb $(flow_common) $(FLOW_DIR)/lib/route.tcl
+flow_inputs_7_final = $(FLOW_RESULTS)/6_route.odb $(flow_common) $(FLOW_DIR)/lib/finish.tcl
+
+flow_script_1_floorplan = floorplan
+flow_script_2_place = place
+flow_script_3_detail = detail
+flow_script_4_cts = cts
+flow_script_5_groute = groute
+flow_script_6_route = route
+flow_script_7_final = finish
+
+flow_stages = 1_floorplan 2_place 3_detail 4_cts 5_groute 6_route 7_final
+
+.PHONY: flow-force
+flow-force:
+
+$(FLOW_RESULTS)/%.stamp: flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(flow_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Each stamp needs the previous stage's database in place before it is hashed
+$(FLOW_RESULTS)/2_place.stamp: $(FLOW_RESULTS)/1_floorplan.odb
+$(FLOW_RESULTS)/3_detail.stamp: $(FLOW_RESULTS)/2_place.odb
+$(FLOW_RESULTS)/4_cts.stamp: $(FLOW_RESULTS)/3_detail.odb
+$(FLOW_RESULTS)/5_groute.stamp: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/6_route.stamp: $(FLOW_RESULTS)/5_groute.odb
+$(FLOW_RESULTS)/7_final.stamp: $(FLOW_RESULTS)/6_route.odb
+
+$(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.odb: $(FLOW_RESULTS)/%.stamp
+	@mkdir -p $(FLOW_RESULTS)/logs
+	@echo "layout stage $*"
+	@$(flow_env) $(PNR) $(FLOW_DIR)/lib/$(flow_script_$*).tcl > $(FLOW_RESULTS)/logs/$*.log 2>&1 \
+	  || (tail -n 30 $(FLOW_RESULTS)/logs/$*.log; echo "layout stage $* failed, see $(FLOW_RESULTS)/logs/$*.log"; exit 1)
+
+$(FLOW_RESULTS)/3_detail.def: $(FLOW_RESULTS)/3_detail.odb
+$(FLOW_RESULTS)/7_final.def $(FLOW_RESULTS)/7_final.gds: $(FLOW_RESULTS)/7_final.odb
+
+# TARGETS
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check flow-check-test flow-picture flow-outline flow-clean
+
+flow-floorplan: $(FLOW_RESULTS)/1_floorplan.odb
+flow-place: $(FLOW_RESULTS)/3_detail.odb
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-route: $(FLOW_RESULTS)/6_route.odb
+flow-final: $(FLOW_RESULTS)/7_final.odb
+
+flow_check_args = --setup $(flow_design_dir)/setup.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef --netlist $(FLOW_NETLIST)
+
+flow-check: $(FLOW_RESULTS)/3_detail.def
+	$(PYTHON) $(FLOW_DIR)/check_targets.py --def $(FLOW_RESULTS)/3_detail.def $(flow_check_args) \
+	  --density $(FLOW_RESULTS)/reports/3_detail.density.csv
+
+# The check must catch a pin moved to the south edge, a turned macro and a cut chain
+flow-check-test: $(FLOW_RESULTS)/3_detail.def
+	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
+
+flow-picture: $(FLOW_RESULTS)/3_detail.def
+	QT_QPA_PLATFORM=offscreen FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_DEF=$(FLOW_RESULTS)/3_detail.def \
+	  FLOW_IMAGE=doc/images/placement.png $(OPENROAD) -exit -no_init $(FLOW_DIR)/lib/picture.tcl \
+	  > $(FLOW_RESULTS)/logs/picture.log 2>&1
+
+flow-outline: $(FLOW_NETLIST)
+	$(PYTHON) $(FLOW_DIR)/outline.py $(FLOW_NETLIST) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS)

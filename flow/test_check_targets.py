@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+
+def move_pin_south(text):
+    return re.sub(r"(- sample_in_valid .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))",
+                  lambda m: f"{m.group(1)}60000 0{m.group(4)}", text, count=1, flags=re.S)
+
+
+def turn_macro(text):
+    return re.sub(r"(- \S*u_weight_1\S* fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \) )N", r"\1FN", text, count=1)
+
+
+def break_chain(text):
+    return re.sub(r"\( (\S+) SI \)", "", text, count=1)
+
+
+MUTANTS = [
+    ("pin on the south edge", move_pin_south, "on the south edge"),
+    ("weight macro turned", turn_macro, "pins face east, expected west"),
+    ("chain cut", break_chain, "scan flops on no chain"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Runs the target check on the layout and on broken copies of it")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("check_args", nargs=argparse.REMAINDER)
+    args = parser.parse_args()
+    check = [sys.executable, str(Path(__file__).with_name("check_targets.py"))] + args.check_args[1:]
+
+    good = subprocess.run(check + ["--def", args.def_file], capture_output=True, text=True)
+    failed = good.returncode != 0
+    print(f"original layout: exit {good.returncode}")
+    if failed:
+        print(good.stdout[-2000:])
+
+    text = Path(args.def_file).read_text()
+    with tempfile.TemporaryDirectory() as folder:
+        for name, mutate, expected in MUTANTS:
+            broken = mutate(text)
+            if broken == text:
+                print(f"{name}: the mutation changed nothing")
+                failed = True
+                continue
+            path = Path(folder) / "broken.def"
+            path.write_text(broken)
+            result = subprocess.run(check + ["--def", str(path)], capture_output=True, text=True)
+            caught = result.returncode == 1 and expected in result.stdout
+            print(f"{name}: exit {result.returncode}, {'caught' if caught else 'NOT caught'}")
+            failed |= not caught
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
