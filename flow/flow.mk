@@ -10,8 +10,8 @@ FLOW_SDC      ?= constraints/mmoe_tower.func.sdc
 FLOW_THREADS  ?= 8
 FLOW_HOOK_DIR ?=
 PNR           ?= openroad -exit -no_init
-OPENROAD      ?= openroad
 PYTHON        ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 flow_design_dir := $(FLOW_DIR)/$(FLOW_DESIGN)
 flow_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(FLOW_RESULTS) \
@@ -84,10 +84,13 @@ flow-check: $(FLOW_RESULTS)/3_detail.def
 flow-check-test: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
 
+flow_lef = $(FLOW_HOME)/platforms/asap7/lef
+flow_picture_lefs = $(flow_lef)/asap7_tech_1x_201209.lef $(wildcard $(flow_lef)/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
+  $(flow_lef)/fakeram_256x128.lef $(flow_lef)/fakeram7_64x256.lef $(flow_lef)/fakeregfile_128x64.lef
+
 flow-picture: $(FLOW_RESULTS)/3_detail.def
-	QT_QPA_PLATFORM=offscreen FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_DEF=$(FLOW_RESULTS)/3_detail.def \
-	  FLOW_IMAGE=doc/images/placement.png $(OPENROAD) -exit -no_init $(FLOW_DIR)/lib/picture.tcl \
-	  > $(FLOW_RESULTS)/logs/picture.log 2>&1
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_RESULTS)/3_detail.def doc/images/placement.png \
+	  $(addprefix --lef ,$(flow_picture_lefs))
 
 flow-outline: $(FLOW_NETLIST)
 	$(PYTHON) $(FLOW_DIR)/outline.py $(FLOW_NETLIST) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
