@@ -63,16 +63,26 @@ $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.
 	  || (tail -n 30 $(FLOW_RESULTS)/logs/$*.log; echo "layout stage $* failed, see $(FLOW_RESULTS)/logs/$*.log"; exit 1)
 
 $(FLOW_RESULTS)/3_detail.def: $(FLOW_RESULTS)/3_detail.odb
-$(FLOW_RESULTS)/7_final.def $(FLOW_RESULTS)/7_final.gds: $(FLOW_RESULTS)/7_final.odb
+$(FLOW_RESULTS)/7_final.def: $(FLOW_RESULTS)/7_final.odb
 
 # TARGETS
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check flow-check-test flow-picture flow-outline flow-clean
+# GDS
+flow_gds = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+
+$(FLOW_RESULTS)/7_final.gds: $(FLOW_RESULTS)/7_final.def $(FLOW_DIR)/stream_gds.py
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream_gds.py $(FLOW_RESULTS)/7_final.def $@ \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(flow_picture_lefs)) \
+	  $(addprefix --cells ,$(flow_gds)) > $(FLOW_RESULTS)/logs/gds.log 2>&1 \
+	  || (tail -n 20 $(FLOW_RESULTS)/logs/gds.log; exit 1)
+
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-check flow-check-test flow-picture flow-outline flow-clean
 
 flow-floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_detail.odb
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-route: $(FLOW_RESULTS)/6_route.odb
 flow-final: $(FLOW_RESULTS)/7_final.odb
+flow-gds: $(FLOW_RESULTS)/7_final.gds
 
 flow_check_args = --setup $(flow_design_dir)/setup.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef --netlist $(FLOW_NETLIST)
 

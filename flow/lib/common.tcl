@@ -51,12 +51,24 @@ proc set_layers {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# The functional constraints hold scan_en at 0, which hides the scan paths from hold
+# repair. The flow leaves it free so that both modes are repaired at once.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 proc load_stage {name} {
   global results
   load_libraries
   read_db $results/$name.odb
+  if {[string index $name 0] >= 4} {
+    set ::clock_tree_built 1
+  }
   load_constraints
   set_layers
+  if {[string index $name 0] >= 4} {
+    free_scan_enable
+  }
 }
 
 proc save_stage {name} {

@@ -6,9 +6,8 @@ estimate_parasitics -placement
 # PORT BUFFERS AND DESIGN RULES
 run_hook detail_begin
 buffer_ports
-# scan_en is held at 0 in the functional constraints, which would leave its
-# thousands of loads unbuffered, so it is freed for the repair
-unset_case_analysis [get_ports scan_en]
+# Held at 0, scan_en would keep its thousands of loads unbuffered
+free_scan_enable
 repair_design
 read_sdc $::env(FLOW_SDC)
 

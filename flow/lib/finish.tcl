@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_route
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $reports/7_final.placement.rpt
+
+run_hook finish_end
+save_stage 7_final
+write_def $results/7_final.def
+write_verilog $results/7_final.v
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/7_final.spef
+read_spef $results/7_final.spef
+report_timing_summary 7_final
+source $flow_lib/clocks.tcl
+report_clock_trees $reports/7_final.clocks.rpt
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/7_final.$net.grid.rpt
+}
