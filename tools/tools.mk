@@ -1,0 +1,18 @@
+# SYNTHESIS
+# $(SYNTH_RUN) TOP FILE_LIST SDC OUT_DIR [PARAMETER=VALUE ..]
+SYNTH_RUN := gatesyn tools/synth.tcl
+SYNTH_SCRIPTS := tools/synth.tcl
+
+# PLACE AND ROUTE
+# Takes OpenROAD's command line and Tcl.
+PNR := laypnr -no_init -no_splash -exit
+FLOW_HOOK_DIR := $(wildcard tools/pnr)
+
+# SIMULATION
+# $(call sim_four_state,FILE_LIST,TOP,SEED,LOG)
+sim_four_state = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# EQUIVALENCE
+# $(EQUIV_RUN) NETLIST FILE_LIST OUT_DIR [SYNTHESIS_STAGES]
+EQUIV_RUN := tools/eqcheck/run.sh
+EQUIV_SCRIPTS := tools/eqcheck/run.sh
