@@ -1,0 +1,136 @@
+include tools/tools.mk
+include flow/flow.mk
+
+TOP := mmoe_tower
+PYTHON := python3
+VERILATOR := verilator
+BUILD_THREADS := 4
+SIGNOFF := signoff run signoff/$(TOP).toml
+
+read_list = $(shell grep -s -v -E '^[[:space:]]*($$|\#|//)' $(1))
+rtl_files := $(call read_list,rtl/files.f)
+model_files := $(call read_list,rtl/models.f)
+bench_files := $(wildcard $(call read_list,tb/bench.f))
+
+# A stamp holds the hashes of a step's inputs and is rewritten only when
+# they change, so that steps follow content and not dates.
+update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: all model sim lanes xcheck synth eqcheck eqcheck-synth early ci signoff \
+  signoff-ci flow-logs clean stamp-force
+.DELETE_ON_ERROR:
+
+all: synth
+
+stamp-force:
+
+# MODEL
+model:
+	$(PYTHON) model/test_model.py
+
+# SIMULATION
+# One Verilator build serves every run of the bench, as in sign-off.
+sim_inputs := rtl/files.f rtl/models.f tb/bench.f $(rtl_files) $(model_files) $(bench_files)
+
+build/sim/bench.stamp: stamp-force
+	@$(call update_stamp,$(sim_inputs))
+
+build/sim/obj/bench: build/sim/bench.stamp
+	rm -rf build/sim/obj
+	$(VERILATOR) --binary --timing -j $(BUILD_THREADS) -Wno-fatal --top-module $(TOP)_tb \
+	  -Mdir build/sim/obj -o bench -f rtl/files.f -f rtl/models.f -f tb/bench.f \
+	  > build/sim/build.log 2>&1 || (tail -n 30 build/sim/build.log; exit 1)
+
+sim: build/sim/obj/bench
+	$(PYTHON) scripts/run_bench.py --binary $< --design design.json --logs build/sim/runs
+
+# Lanes bench at two and three lanes per group
+lanes_inputs := rtl/files.f rtl/models.f $(rtl_files) $(model_files) tb/lanes.f $(wildcard $(call read_list,tb/lanes.f))
+
+build/sim/lanes.stamp: stamp-force
+	@$(call update_stamp,$(lanes_inputs))
+
+build/sim/lanes_%/bench: build/sim/lanes.stamp
+	rm -rf $(@D)
+	$(VERILATOR) --binary --timing -j $(BUILD_THREADS) -Wno-fatal --top-module $(TOP)_lanes_tb \
+	  -GLANES_PER_GROUP=$* -Mdir $(@D) -o bench -f rtl/files.f -f rtl/models.f -f tb/lanes.f \
+	  > build/sim/lanes_$*.log 2>&1 || (tail -n 30 build/sim/lanes_$*.log; exit 1)
+
+lanes: build/sim/lanes_2/bench build/sim/lanes_3/bench
+	$(PYTHON) scripts/run_bench.py --binary build/sim/lanes_2/bench --logs build/sim/lanes_2 --plusargs +seed=1
+	$(PYTHON) scripts/run_bench.py --binary build/sim/lanes_3/bench --logs build/sim/lanes_3 --plusargs +seed=1
+
+# Four-state simulation from power-up through reset
+build/sim/xcheck.f: rtl/files.f rtl/models.f
+	@mkdir -p $(@D)
+	cat rtl/files.f rtl/models.f > $@
+	echo tb/reset_x_tb.sv >> $@
+
+xcheck: build/sim/xcheck.f
+	$(call sim_four_state,$<,reset_x_tb,1,build/sim/xcheck.log) || (tail -n 30 build/sim/xcheck.log; exit 1)
+	tail -n 1 build/sim/xcheck.log | grep -q "^XCHECK PASS"
+
+# SYNTHESIS
+synth_inputs := rtl/files.f $(rtl_files) constraints/$(TOP).func.sdc $(SYNTH_SCRIPTS) tools/tools.mk
+
+build/synth/synth.stamp: stamp-force
+	@$(call update_stamp,$(synth_inputs))
+
+build/synth/$(TOP).v: build/synth/synth.stamp
+	$(SYNTH_RUN) $(TOP) rtl/files.f constraints/$(TOP).func.sdc build/synth \
+	  > build/synth/synth.log 2>&1 || (tail -n 30 build/synth/synth.log; exit 1)
+	cp constraints/$(TOP).func.sdc build/synth/$(TOP).sdc
+
+synth: build/synth/$(TOP).v
+	@grep -E "^(cells|registers|area|worst slack)" build/synth/results.txt
+	$(PYTHON) scripts/vt_share.py $<
+
+# EQUIVALENCE
+# The placed netlist carries the scan flops and stitched chains.
+EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_detail.v
+
+$(FLOW_RESULTS)/3_detail.v: $(FLOW_RESULTS)/3_detail.odb
+
+build/eq/placed.stamp: stamp-force $(EQUIV_NETLIST)
+	@$(call update_stamp,$(EQUIV_NETLIST) rtl/files.f $(rtl_files) $(EQUIV_SCRIPTS))
+
+build/eq/placed.pass: build/eq/placed.stamp build/synth/$(TOP).v
+	rm -f $@
+	$(EQUIV_RUN) $(EQUIV_NETLIST) rtl/files.f build/eq/placed build/synth/stages > build/eq/placed.log 2>&1 \
+	  || (tail -n 20 build/eq/placed.log; exit 1)
+	touch $@
+
+build/eq/synth.stamp: stamp-force build/synth/$(TOP).v
+	@$(call update_stamp,build/synth/$(TOP).v rtl/files.f $(rtl_files) $(EQUIV_SCRIPTS))
+
+build/eq/synth.pass: build/eq/synth.stamp
+	rm -f $@
+	$(EQUIV_RUN) build/synth/$(TOP).v rtl/files.f build/eq/synth build/synth/stages > build/eq/synth.log 2>&1 \
+	  || (tail -n 20 build/eq/synth.log; exit 1)
+	touch $@
+
+eqcheck: build/eq/placed.pass
+eqcheck-synth: build/eq/synth.pass
+
+# LAYOUT
+# The flow hashes the netlist but leaves it to this file to rebuild it.
+$(FLOW_RESULTS)/1_floorplan.stamp: $(FLOW_NETLIST)
+
+flow-logs: $(FLOW_RESULTS)/3_detail.odb
+	$(PYTHON) scripts/check_flow_logs.py $(FLOW_RESULTS)
+
+# SIGN-OFF
+early: $(FLOW_RESULTS)/3_detail.def
+	$(SIGNOFF) --early $<
+
+signoff-ci:
+	$(SIGNOFF) --only lock,design,bench
+
+signoff: flow-final
+	$(SIGNOFF)
+
+ci: signoff-ci model flow-place flow-logs eqcheck early flow-check
+
+clean:
+	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)
