@@ -48,6 +48,7 @@
     "top": "mmoe_tower_tb",
     "files": [
       "tb/mmoe_ref_pkg.sv",
+      "tb/tower_port_checker.sv",
       "tb/mmoe_tower_tb.sv"
     ],
     "inc": [
@@ -59,7 +60,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=stalls +seed=1",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=config",
+      "+test=buffers"
     ]
   },
   "spec": "doc/specification.rst",
