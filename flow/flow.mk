@@ -53,7 +53,7 @@ $(FLOW_RESULTS)/2_place.stamp: $(FLOW_RESULTS)/1_floorplan.odb
 $(FLOW_RESULTS)/3_detail.stamp: $(FLOW_RESULTS)/2_place.odb
 $(FLOW_RESULTS)/4_cts.stamp: $(FLOW_RESULTS)/3_detail.odb
 $(FLOW_RESULTS)/5_groute.stamp: $(FLOW_RESULTS)/4_cts.odb
-$(FLOW_RESULTS)/6_route.stamp: $(FLOW_RESULTS)/5_groute.odb
+$(FLOW_RESULTS)/6_route.stamp: $(FLOW_RESULTS)/5_groute.odb $(FLOW_RESULTS)/5_groute.overflow
 $(FLOW_RESULTS)/7_final.stamp: $(FLOW_RESULTS)/6_route.odb
 
 $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.odb: $(FLOW_RESULTS)/%.stamp
@@ -63,6 +63,11 @@ $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.
 	  || (tail -n 30 $(FLOW_RESULTS)/logs/$*.log; echo "layout stage $* failed, see $(FLOW_RESULTS)/logs/$*.log"; exit 1)
 
 $(FLOW_RESULTS)/3_detail.def: $(FLOW_RESULTS)/3_detail.odb
+
+# Detailed routing starts only from a global route without overflow
+$(FLOW_RESULTS)/5_groute.overflow: $(FLOW_RESULTS)/5_groute.odb $(FLOW_DIR)/check_overflow.py
+	$(PYTHON) $(FLOW_DIR)/check_overflow.py $(FLOW_RESULTS)/logs/5_groute.log
+	@touch $@
 $(FLOW_RESULTS)/7_final.def: $(FLOW_RESULTS)/7_final.odb
 
 # TARGETS

@@ -18,33 +18,51 @@ proc mean_arrival {pins property} {
 # BALANCE
 # The tree builder times each clock alone, so the small axi_clk tree arrives far ahead
 # of clk, and every crossing then needs hold buffers. Buffers in series at the root of
-# the earlier clock bring the mean arrivals together at the slow corner.
-proc balance_clock_roots {late_clock early_clock buffer_master tolerance} {
+# the earlier clock bring the mean arrivals together at the slow corner. A later call,
+# on better parasitics, adds or takes away buffers at the same root.
+proc balance_clock_roots {late_clock early_clock buffer_master tolerance parasitics} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set port [$block findBTerm $early_clock]
   set sinks [clock_sinks]
-  for {set count 0} {$count < 40} {incr count} {
-    estimate_parasitics -placement
+  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${early_clock}_balance_*]]
+  set direction 0
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics $parasitics
     set gap [expr {[mean_arrival [dict get $sinks $late_clock] arrival_max_rise] -
                    [mean_arrival [dict get $sinks $early_clock] arrival_max_rise]}]
-    if {$gap < $tolerance} {
+    set root [$port getNet]
+    # One buffer can step over the whole tolerance band, so the loop ends where the sign turns
+    if {$gap > $tolerance && $direction >= 0} {
+      set direction 1
+      # New buffer between the port and everything its net drives
+      set buffer [odb::dbInst_create $block $master "${early_clock}_balance_$count"]
+      set net [odb::dbNet_create $block "${early_clock}_balance_net_$count"]
+      $net setSigType CLOCK
+      foreach iterm [$root getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [[$port getBBox] xMin] [expr {[[$port getBBox] yMin] - 4000}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    } elseif {$gap < -$tolerance && $count > 0 && $direction <= 0} {
+      set direction -1
+      # The buffer next to the port goes, and its loads move to the port's net
+      incr count -1
+      set buffer [$block findInst "${early_clock}_balance_$count"]
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $root
+      }
+      odb::dbNet_destroy $net
+    } else {
       break
     }
-
-    # New buffer between the port and everything its net drives
-    set root [$port getNet]
-    set buffer [odb::dbInst_create $block $master "${early_clock}_balance_$count"]
-    set net [odb::dbNet_create $block "${early_clock}_balance_net_$count"]
-    foreach iterm [$root getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [[$port getBBox] xMin] [expr {[[$port getBBox] yMin] - 4000}]
-    $buffer setPlacementStatus PLACED
   }
   puts [format "Clock balance: %d buffers on %s, mean arrivals %.1f ps apart at the slow corner" $count $early_clock $gap]
 }

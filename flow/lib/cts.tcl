@@ -30,7 +30,9 @@ clock_tree_synthesis {*}$clock_tree_options
 repair_clock_nets
 
 # ATTACH MACRO CLOCKS
-# Each pin goes to the nearest leaf of the buffer tree under its old net
+# Each macro gets a buffer of its own beside the nearest leaf buffer of the tree under its
+# old net, fed from that buffer's input, so it sits at the depth of the registers
+# without loading their leaf.
 proc leaf_nets {root} {
   set leaves {}
   set frontier [list $root]
@@ -61,37 +63,63 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-foreach {iterm net_name} $detached {
-  set root [$block findNet $net_name]
-  set leaves [leaf_nets $root]
-  if {[llength $leaves] == 0} {
-    set leaves [list $root]
-  }
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    foreach candidate [$leaf getITerms] {
-      if {[$candidate isOutputSignal]} {
-        lassign [[$candidate getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  $iterm connect $best
-  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  return ""
 }
+
+set macro_pins {}
+foreach {iterm net_name} $detached {
+  dict lappend macro_pins [[$iterm getInst] getName] [list $iterm $net_name]
+}
+dict for {macro pins} $macro_pins {
+  lassign [lindex $pins 0] first_pin net_name
+  set root [$block findNet $net_name]
+  lassign [$first_pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [leaf_nets $root] {
+    set driver [leaf_driver $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf under $net_name for $macro"
+  }
+  set leaf_buffer [$best getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name [string map {. _ / _} $macro]_clock
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach entry $pins {
+    [lindex $entry 0] connect $net
+  }
+  puts [format "Macro clock %s beside %s, %.1f um from its pin" $macro [$leaf_buffer getName] \
+    [expr {$best_distance / 1000.0}]]
+}
+detailed_placement
 
 # TIMING BEHIND THE TREE
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 free_scan_enable
-balance_clock_roots clk axi_clk $clock_balance_buffer $clock_balance_tolerance
+balance_clock_roots clk axi_clk $clock_balance_buffer $clock_balance_tolerance -placement
 estimate_parasitics -placement
 run_hook cts_repair
 repair_timing -setup -setup_margin $setup_margin

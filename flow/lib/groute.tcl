@@ -3,19 +3,26 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 4_cts
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 run_hook groute_begin
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_groute.congestion.rpt -verbose
+global_route -congestion_iterations 100 -allow_congestion
 
 # REPAIR ON ROUTED WIRES
+source $design_dir/clock.tcl
+source $flow_lib/clocks.tcl
 estimate_parasitics -global_routing
-global_route -start_incremental
+balance_clock_roots clk axi_clk $clock_balance_buffer $clock_balance_tolerance -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_groute.congestion.rpt
 check_placement -verbose -report_file_name $reports/5_groute.placement.rpt
+
+# FINAL ROUTE
+# Routed afresh after the repairs, so that the congestion table covers the final netlist
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_groute.congestion.rpt -verbose
 
 run_hook groute_end
 save_stage 5_groute

@@ -48,6 +48,7 @@ set gate_memory [find_macro fakeram7_64x256 *u_gate_mem*]
 
 set strip_width 20.0                   ;# west and east logic strips
 set channel_width 14.0                 ;# between the macros of a weight pair
+set gate_channel_width 22.0            ;# west of the gate memory
 set weight_width [macro_width [lindex $weights 0]]
 set gate_width [macro_width $gate_memory]
 
@@ -62,9 +63,9 @@ put_macro [lindex $weights 2] $pair1_x $core_y0 MY
 put_macro [lindex $weights 3] [expr {$pair1_x + $weight_width + $channel_width}] $core_y0 R0
 put_macro $output_buffer [expr {$core_x1 - [macro_width $output_buffer]}] $core_y0 R0
 
+# The gate memory's 520 pins face west, so its channel there is wider than the one behind it
 set pair0_x1 [expr {$pair0_x + 2 * $weight_width + $channel_width}]
-set gate_x [expr {($pair0_x1 + $pair1_x - $gate_width) / 2.0}]
-put_macro $gate_memory $gate_x $core_y0 R0
+put_macro $gate_memory [expr {$pair0_x1 + $gate_channel_width}] $core_y0 R0
 
 # KEEP-OUTS
 # Rows stop 2.16 um short of every macro, so no cell sits under or against one

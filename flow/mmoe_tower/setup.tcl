@@ -54,7 +54,8 @@ set pin_layer_vertical M5
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+# M6 is the only signal layer across the macros, so it keeps more of its tracks
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.05 M7 0.25}
 
 # PLACEMENT
 set place_density 0.62
