@@ -17,6 +17,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/7_final.spef
 read_spef $results/7_final.spef
 report_timing_summary 7_final
+report_design_area
 source $flow_lib/clocks.tcl
 report_clock_trees $reports/7_final.clocks.rpt
 foreach net {VDD VSS} {

@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of synthesis or of the layout flow. Timing is at the SS
+corner with the functional constraints and hold over both corners, in ps.
+Overflow is the global-route overflow, DRC the router's violation count and
+area the standard-cell area in um2 without taps and fill. A run that decided
+something has a note of its own in this folder. Rows are appended at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 8 8 7 8 6 8
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - layout-01, placement without setup repair (layout_placement)
+     - placement
+     - -64.8
+     - -1806.5
+     - -5.8
+     -
+     -
+     -
+   * - layout-02, setup repair at placement (layout_placement)
+     - placement
+     - -21.5
+     - -192.7
+     - -5.8
+     -
+     -
+     -
+   * - layout-03, clock tree with stock skew, no root balance (layout_clock_tree)
+     - clock tree
+     - -84.0
+     - -1271.9
+     - 7.1
+     -
+     -
+     -
+   * - layout-04, skew bound 30 ps, axi_clk root balanced (layout_clock_tree)
+     - clock tree
+     - -18.1
+     - -70.9
+     - 10.0
+     -
+     -
+     -
+   * - layout-05, first route to GDS (layout_global_route)
+     - GDS
+     - 5.4
+     - 0.0
+     - 9.5
+     - 11
+     - 0
+     -
+   * - layout-06, denser M5 grid, wider gate channel, no overflow (layout_global_route, layout_power_grid)
+     - GDS
+     - 3.7
+     - 0.0
+     - 9.8
+     - 0
+     - 0
+     - 8005.6
