@@ -3,8 +3,9 @@ Layout: static drop of the power grid
 
 The grid was first sized by hand for 3% of 0.7 V at about 85 mW (60 mW of
 logic at TT and 23 mW in the seven SRAMs): M1 and M2 rails, M5 straps of
-0.12 um every 5.4 um for each net, M8 every 10.8 um and M9, which carries the
-pins, every 21.6 um. The router's grid analysis on the routed layout, with an
+0.12 um every 5.4 um for each net, M8 straps of 0.8 um every 10.8 um joined to
+M5 by vias at most 3 cuts long, and 1.6 um M9 straps, which carry the pins,
+every 21.6 um. The router's grid analysis on the routed layout, with an
 input activity of 0.2 at SS, gave 164 mW and::
 
    Worstcase IR drop: 7.70e-02 V
