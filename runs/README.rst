@@ -67,3 +67,35 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8005.6
+   * - synth-01, datapath units alone (synthesis_units)
+     - synthesis
+     - +1
+     - -
+     - -
+     - -
+     - -
+     - 1710.5
+   * - synth-02, first full top, tree credited to ports (synthesis_port_budgets)
+     - synthesis
+     - +11
+     - -
+     - -
+     - -
+     - -
+     - 6864.3
+   * - synth-03, port budgets from the registers (synthesis_port_budgets)
+     - synthesis
+     - +4
+     - -
+     - -
+     - -
+     - -
+     - 6814.1
+   * - synth-04, shallow handshakes, gated lane registers (synthesis_port_budgets)
+     - placement
+     - 11.8
+     - 0.0
+     - -5.1
+     - -
+     - -
+     - 7590
