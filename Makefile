@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
+.DEFAULT_GOAL := all
 TOP := mmoe_tower
 PYTHON := python3
 VERILATOR := verilator
@@ -130,7 +131,10 @@ signoff-ci:
 signoff: flow-final
 	$(SIGNOFF)
 
-ci: signoff-ci model flow-place flow-logs eqcheck early flow-check
+ci: tools-check
+	@command -v $(VERILATOR) > /dev/null || { echo "$(VERILATOR) is not installed"; exit 1; }
+	@command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
+	$(MAKE) signoff-ci model flow-place flow-logs eqcheck early flow-check
 
 clean:
 	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)
