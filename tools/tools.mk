@@ -16,3 +16,10 @@ sim_four_state = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 # $(EQUIV_RUN) NETLIST FILE_LIST OUT_DIR [SYNTHESIS_STAGES]
 EQUIV_RUN := tools/eqcheck/run.sh
 EQUIV_SCRIPTS := tools/eqcheck/run.sh
+
+# INSTALLATION
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
