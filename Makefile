@@ -134,6 +134,7 @@ signoff: flow-final
 ci: tools-check
 	@command -v $(VERILATOR) > /dev/null || { echo "$(VERILATOR) is not installed"; exit 1; }
 	@command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
+	$(PYTHON) scripts/check_design_lists.py
 	$(MAKE) signoff-ci model flow-place flow-logs eqcheck early flow-check
 
 clean:

@@ -48,6 +48,7 @@
     "top": "mmoe_tower_tb",
     "files": [
       "tb/mmoe_ref_pkg.sv",
+      "tb/tower_bench_pkg.sv",
       "tb/tower_port_checker.sv",
       "tb/mmoe_tower_tb.sv"
     ],
