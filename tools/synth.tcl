@@ -1,20 +1,13 @@
-# gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR [NAME=VALUE ..]
-# Extra words set parameters of the top. OUT_DIR receives TOP.v and the reports.
-
 lassign $argv top file_list sdc out_dir
 set parameters [lrange $argv 4 end]
 file mkdir $out_dir
 set_thread_count 4
 
 # LIBRARIES
-# SS only. The flops come from the RVT library, which holds the
-# clock gate that the RTL instantiates and the port driver of the SDC.
+# SS only, in three flavours. RVT comes first because it holds the clock
+# gate that the RTL instantiates and the port driver of the constraints.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set vt_flavours {RVT LVT SLVT}
-if {[info exists ::env(SYNTH_VT)]} {
-    set vt_flavours $::env(SYNTH_VT)
-}
-foreach vt $vt_flavours {
+foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     foreach group {INVBUF_%s_SS_nldm_220122 SIMPLE_%s_SS_nldm_211120 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120} {
         read_liberty $lib_dir/asap7sc7p5t_[format $group $vt].lib.gz
@@ -30,9 +23,6 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
 set barred {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
-}
-if {[info exists ::env(SYNTH_DONT_USE)]} {
-    lappend barred {*}$::env(SYNTH_DONT_USE)
 }
 set_dont_use -quiet $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
@@ -58,8 +48,8 @@ foreach parameter $parameters {
 read_slang -top $top {*}$includes {*}$parameter_words {*}$sources
 
 # REGISTERS
-# Registers keep their RTL names and polarity, so that equivalence and
-# the sign-off netlist check pair them one to one.
+# Registers keep their RTL names and polarity, so that the checks against
+# the RTL find each of them under its own name.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# tools/eqcheck/run.sh NETLIST FILE_LIST OUT_DIR [STAGES_DIR]
 set -euo pipefail
 
 netlist=$(realpath "$1")
