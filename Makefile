@@ -18,7 +18,7 @@ bench_files := $(wildcard $(call read_list,tb/bench.f))
 update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-.PHONY: all model sim lanes xcheck synth eqcheck eqcheck-synth early ci signoff \
+.PHONY: all model sim lanes xcheck synth synth-count eqcheck eqcheck-synth early ci signoff \
   signoff-ci flow-logs clean stamp-force
 .DELETE_ON_ERROR:
 
@@ -86,6 +86,12 @@ build/synth/$(TOP).v: build/synth/synth.stamp
 synth: build/synth/$(TOP).v
 	@grep -E "^(cells|registers|area|worst slack)" build/synth/results.txt
 	$(PYTHON) scripts/vt_share.py $<
+
+# Cell counts by unit, from a build that keeps the hierarchy
+synth-count: build/synth/synth.stamp
+	SYNTH_HIERARCHY=1 $(SYNTH_RUN) $(TOP) rtl/files.f constraints/$(TOP).func.sdc build/synth/hierarchy \
+	  > build/synth/hierarchy.log 2>&1 || (tail -n 30 build/synth/hierarchy.log; exit 1)
+	@grep -E "^=== |cells$$" build/synth/hierarchy/cells_by_module.txt | paste - -
 
 # EQUIVALENCE
 # The placed netlist carries the scan flops and stitched chains.
