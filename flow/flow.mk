@@ -1,16 +1,14 @@
 # LAYOUT FLOW
-# Stages are redone when the content of their inputs changes: each stage has a
-# stamp file that holds the hashes of its inputs and is only rewritten when they differ.
 
-FLOW_DIR      ?= flow
-FLOW_DESIGN   ?= mmoe_tower
-FLOW_RESULTS  ?= build/flow
-FLOW_NETLIST  ?= build/synth/mmoe_tower.v
-FLOW_SDC      ?= constraints/mmoe_tower.func.sdc
-FLOW_THREADS  ?= 8
-FLOW_HOOK_DIR ?=
-PNR           ?= openroad -exit -no_init
-PYTHON        ?= python3
+FLOW_DIR       ?= flow
+FLOW_DESIGN    ?= mmoe_tower
+FLOW_RESULTS   ?= build/flow
+FLOW_NETLIST   ?= build/synth/mmoe_tower.v
+FLOW_SDC       ?= constraints/mmoe_tower.func.sdc
+FLOW_THREADS   ?= 8
+FLOW_HOOK_DIR  ?=
+PNR            ?= openroad -exit -no_init
+PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 flow_design_dir := $(FLOW_DIR)/$(FLOW_DESIGN)
@@ -20,15 +18,25 @@ flow_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(FLOW_RESULTS) \
 flow_hooks = $(if $(FLOW_HOOK_DIR),$(wildcard $(FLOW_HOOK_DIR)/*.tcl))
 flow_common = $(FLOW_DIR)/lib/common.tcl $(flow_design_dir)/setup.tcl $(FLOW_SDC) $(flow_hooks)
 
+flow_platform = $(FLOW_HOME)/platforms/asap7
+flow_lefs = $(flow_platform)/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(flow_platform)/lef/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
+  $(flow_platform)/lef/fakeram_256x128.lef $(flow_platform)/lef/fakeram7_64x256.lef \
+  $(flow_platform)/lef/fakeregfile_128x64.lef
+flow_cell_gds = $(wildcard $(flow_platform)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+
 # STAGE INPUTS
 flow_inputs_1_floorplan = $(FLOW_NETLIST) $(flow_common) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl \
+  $(FLOW_DIR)/lib/regions.tcl \
   $(flow_design_dir)/floorplan.tcl $(flow_design_dir)/pdn.tcl
 flow_inputs_2_place = $(FLOW_RESULTS)/1_floorplan.odb $(flow_common) $(FLOW_DIR)/lib/place.tcl $(FLOW_DIR)/lib/scan.tcl
 flow_inputs_3_detail = $(FLOW_RESULTS)/2_place.odb $(flow_common) $(FLOW_DIR)/lib/detail.tcl
-flow_inputs_4_cts = $(FLOW_RESULTS)/3_detail.odb $(flow_common) $(FLOW_DIR)/lib/cts.tcl $(flow_design_dir)/clock.tcl
-flow_inputs_5_groute = $(FLOW_RESULTS)/4_cts.odb $(flow_common) $(FLOW_DIR)/lib/groute.tcl
+flow_inputs_4_cts = $(FLOW_RESULTS)/3_detail.odb $(flow_common) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/lib/clocks.tcl \
+  $(flow_design_dir)/clock.tcl
+flow_inputs_5_groute = $(FLOW_RESULTS)/4_cts.odb $(flow_common) $(FLOW_DIR)/lib/groute.tcl $(FLOW_DIR)/lib/clocks.tcl \
+  $(flow_design_dir)/clock.tcl
 flow_inputs_6_route = $(FLOW_RESULTS)/5_groute.odb $(flow_common) $(FLOW_DIR)/lib/route.tcl
-flow_inputs_7_final = $(FLOW_RESULTS)/6_route.odb $(flow_common) $(FLOW_DIR)/lib/finish.tcl
+flow_inputs_7_final = $(FLOW_RESULTS)/6_route.odb $(flow_common) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
 
 flow_script_1_floorplan = floorplan
 flow_script_2_place = place
@@ -40,6 +48,9 @@ flow_script_7_final = finish
 
 flow_stages = 1_floorplan 2_place 3_detail 4_cts 5_groute 6_route 7_final
 
+# STAMPS
+# A stamp holds the hashes of its stage's inputs and is rewritten only when they
+# change, so a stage is redone on new content and never on a new date alone.
 .PHONY: flow-force
 flow-force:
 
@@ -56,6 +67,7 @@ $(FLOW_RESULTS)/5_groute.stamp: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/6_route.stamp: $(FLOW_RESULTS)/5_groute.odb $(FLOW_RESULTS)/5_groute.overflow
 $(FLOW_RESULTS)/7_final.stamp: $(FLOW_RESULTS)/6_route.odb
 
+# STAGES
 $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.odb: $(FLOW_RESULTS)/%.stamp
 	@mkdir -p $(FLOW_RESULTS)/logs
 	@echo "layout stage $*"
@@ -63,24 +75,22 @@ $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.
 	  || (tail -n 30 $(FLOW_RESULTS)/logs/$*.log; echo "layout stage $* failed, see $(FLOW_RESULTS)/logs/$*.log"; exit 1)
 
 $(FLOW_RESULTS)/3_detail.def: $(FLOW_RESULTS)/3_detail.odb
+$(FLOW_RESULTS)/7_final.def: $(FLOW_RESULTS)/7_final.odb
 
 # Detailed routing starts only from a global route without overflow
 $(FLOW_RESULTS)/5_groute.overflow: $(FLOW_RESULTS)/5_groute.odb $(FLOW_DIR)/check_overflow.py
 	$(PYTHON) $(FLOW_DIR)/check_overflow.py $(FLOW_RESULTS)/logs/5_groute.log
 	@touch $@
-$(FLOW_RESULTS)/7_final.def: $(FLOW_RESULTS)/7_final.odb
-
-# TARGETS
-# GDS
-flow_gds = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
 
 $(FLOW_RESULTS)/7_final.gds: $(FLOW_RESULTS)/7_final.def $(FLOW_DIR)/stream_gds.py
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream_gds.py $(FLOW_RESULTS)/7_final.def $@ \
-	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(flow_picture_lefs)) \
-	  $(addprefix --cells ,$(flow_gds)) > $(FLOW_RESULTS)/logs/gds.log 2>&1 \
+	  --tech $(flow_platform)/KLayout/asap7.lyt $(addprefix --lef ,$(flow_lefs)) \
+	  $(addprefix --cells ,$(flow_cell_gds)) > $(FLOW_RESULTS)/logs/gds.log 2>&1 \
 	  || (tail -n 20 $(FLOW_RESULTS)/logs/gds.log; exit 1)
 
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-check flow-check-test flow-picture flow-outline flow-clean
+# TARGETS
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-check flow-check-test \
+  flow-picture flow-outline flow-clean
 
 flow-floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_detail.odb
@@ -89,7 +99,7 @@ flow-route: $(FLOW_RESULTS)/6_route.odb
 flow-final: $(FLOW_RESULTS)/7_final.odb
 flow-gds: $(FLOW_RESULTS)/7_final.gds
 
-flow_check_args = --setup $(flow_design_dir)/setup.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef --netlist $(FLOW_NETLIST)
+flow_check_args = --setup $(flow_design_dir)/setup.tcl --lef-dir $(flow_platform)/lef --netlist $(FLOW_NETLIST)
 
 flow-check: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/check_targets.py --def $(FLOW_RESULTS)/3_detail.def $(flow_check_args) \
@@ -99,18 +109,12 @@ flow-check: $(FLOW_RESULTS)/3_detail.def
 flow-check-test: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
 
-flow_lef = $(FLOW_HOME)/platforms/asap7/lef
-flow_picture_lefs = $(flow_lef)/asap7_tech_1x_201209.lef $(wildcard $(flow_lef)/asap7sc7p5t_28_[LRS]*_1x_220121a.lef) \
-  $(flow_lef)/fakeram_256x128.lef $(flow_lef)/fakeram7_64x256.lef $(flow_lef)/fakeregfile_128x64.lef
-
 flow-picture: $(FLOW_RESULTS)/3_detail.def
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_RESULTS)/3_detail.def doc/images/placement.png \
-	  $(addprefix --lef ,$(flow_picture_lefs))
+	  $(addprefix --lef ,$(flow_lefs))
 
 flow-outline: $(FLOW_NETLIST)
-	$(PYTHON) $(FLOW_DIR)/outline.py $(FLOW_NETLIST) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	$(PYTHON) $(FLOW_DIR)/outline.py $(FLOW_NETLIST) $(filter-out %tech_1x_201209.lef,$(flow_lefs))
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS)

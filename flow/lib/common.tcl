@@ -57,16 +57,18 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Databases from the clock tree on are timed with propagated clocks
 proc load_stage {name} {
   global results
+  set after_tree [expr {$name in {4_cts 5_groute 6_route 7_final}}]
   load_libraries
   read_db $results/$name.odb
-  if {[string index $name 0] >= 4} {
+  if {$after_tree} {
     set ::clock_tree_built 1
   }
   load_constraints
   set_layers
-  if {[string index $name 0] >= 4} {
+  if {$after_tree} {
     free_scan_enable
   }
 }
@@ -84,5 +86,7 @@ proc report_timing_summary {name} {
   report_worst_slack -max > $reports/$name.wns.rpt
   report_tns >> $reports/$name.wns.rpt
   report_worst_slack -min >> $reports/$name.wns.rpt
-  puts "[exec cat $reports/$name.wns.rpt]"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
 }

@@ -15,7 +15,9 @@ write_verilog $results/7_final.v
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/7_final.spef
-read_spef $results/7_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $results/7_final.spef
+}
 report_timing_summary 7_final
 report_design_area
 source $flow_lib/clocks.tcl

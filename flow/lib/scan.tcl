@@ -19,8 +19,9 @@ proc port_net {block name} {
 }
 
 # SWAP
-# Each plain flop becomes its scan twin under the same name, so register names stay
-# stable for equivalence. The new inputs start as SE = scan_en and SI open.
+# Each plain flop becomes its scan twin under the same name and in the same placement
+# group, so register names stay stable for equivalence. The new inputs start as
+# SE = scan_en and SI open.
 proc swap_scan_flops {enable_port} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -36,6 +37,7 @@ proc swap_scan_flops {enable_port} {
       error "scan twin $twin not in the libraries"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -49,6 +51,9 @@ proc swap_scan_flops {enable_port} {
       [$inst findITerm $pin] connect $net
     }
     [$inst findITerm SE] connect $enable_net
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
     incr swapped
   }
   puts "Scan swap: $swapped flops"

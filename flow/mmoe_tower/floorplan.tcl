@@ -29,7 +29,6 @@ proc snap {value pitch} {
 }
 
 proc put_macro {inst x y orientation} {
-  global core_y0
   set x [snap $x 0.054]
   set y [snap $y 0.048]
   # place_macro takes the lower-left corner of the turned outline
@@ -104,13 +103,15 @@ set die_height [expr {$core_y1 + $core_margin}]
 set die_width [expr {$core_x1 + $core_margin}]
 set middle [expr {$die_width / 2.0}]
 
-# West edge, sample-in stream above the sample buffer
+# West edge, sample-in stream just above the sample buffer, which its words go to
+set stream_bottom 40.0
+set stream_top 100.0
 set sample_pins [concat [bus_ports sample_in_data*] sample_in_first sample_in_valid sample_in_ready]
-spread_pins $sample_pins west 40.0 [expr {$die_height - 6.0}] $pin_layer_horizontal
+spread_pins $sample_pins west $stream_bottom $stream_top $pin_layer_horizontal
 
-# East edge, task-out stream above the output buffer
+# East edge, task-out stream just above the output buffer, which its words come from
 set task_pins [concat [bus_ports task_out_data*] [bus_ports task_out_task*] task_out_valid task_out_ready]
-spread_pins $task_pins east 40.0 [expr {$die_height - 6.0}] $pin_layer_horizontal
+spread_pins $task_pins east $stream_bottom $stream_top $pin_layer_horizontal
 
 # North edge: clocks and resets in the middle, AXI write channels west of them,
 # read channels east, scan ports towards the corners
@@ -124,3 +125,14 @@ set read_pins [concat [bus_ports s_axi_araddr*] [bus_ports s_axi_arprot*] s_axi_
 spread_pins $read_pins north [expr {$middle + 4.0}] [expr {$middle + 40.0}] $pin_layer_vertical
 spread_pins [concat scan_en [bus_ports scan_in*]] north 8.0 [expr {$middle - 56.0}] $pin_layer_vertical
 spread_pins [bus_ports scan_out*] north [expr {$middle + 46.0}] [expr {$die_width - 8.0}] $pin_layer_vertical
+
+# PORT REGISTERS
+# The streams leave about 300 ps inside the block, so their registers are kept in
+# strips along the west and east pins
+source $flow_lib/regions.tcl
+set strip_bottom [expr {$stream_bottom - 2.0}]
+set strip_top [expr {$stream_top + 2.0}]
+keep_in_region intake_registers [list $core_x0 $strip_bottom [expr {$core_x0 + 10.0}] $strip_top] \
+  [port_registers sample_in_*]
+keep_in_region output_registers [list [expr {$core_x1 - 10.0}] $strip_bottom $core_x1 $strip_top] \
+  [port_registers task_out_*]
