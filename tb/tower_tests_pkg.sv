@@ -434,6 +434,21 @@ package tower_tests_pkg;
         stage_shadow[index] = value;
     endtask
 
+    task window_across_axi_reset(int index, int delay);
+      axi_result_t result;
+      fork
+        axi_write(ADDR_WINDOW, 32'h8000_0000 | index, 4'hF, 0, 0, 0, result);
+        begin
+          wait_axi_request(1'b1);
+          repeat (delay)
+            axi_drive_point();
+          pulse_axi_reset(1);
+        end
+      join
+      if (!result.dropped)
+        fail("bench error: the AXI reset did not cut the window command");
+    endtask
+
     task read_across_axi_reset(logic [15:0] addr, int r_delay, int wait_edges, int edges);
       axi_result_t result;
       fork
@@ -449,6 +464,7 @@ package tower_tests_pkg;
     endtask
 
     task test_axi_reset();
+      int index;
       watchdog_cycles = 150000;
       start_bench();
       configure_random(2, 0);
@@ -490,6 +506,22 @@ package tower_tests_pkg;
       wait_drained(20000);
       check_counters();
       reg_check(ADDR_CONTROL, 32'h0);
+
+      // A window command still running in the core when the AXI side resets
+      // must not answer a later access. The word is written again after.
+      hold_and_drain();
+      for (int k = 0; k < 4; k++) begin
+        index = data_random.range(0, EXPERT_WORDS - 1);
+        write_stage_word(data_random.word());
+        reg_check_shadow(ADDR_STAGE + 16'(4 * k));
+        window_across_axi_reset(index, k / 2);
+        reg_check(ADDR_ID, TOWER_ID);
+        reg_check_shadow(ADDR_STAGE + 16'(4 * k + 4));
+        load_expert_word(index, data_random.word());
+      end
+      set_hold(1'b0);
+      send_random_samples(3);
+      wait_drained(4000);
     endtask
 
     // CONFIGURATION
