@@ -31,7 +31,11 @@ model:
 	$(PYTHON) model/test_model.py
 
 # SIMULATION
-# One Verilator build serves every run of the bench, as in sign-off.
+# One Verilator build serves every run of the bench. The options follow
+# sign-off's build, so that both compile the same way and start from random state.
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --output-groups $(BUILD_THREADS) --output-split-cfuncs 1000 \
+  -j $(BUILD_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 sim_inputs := rtl/files.f rtl/models.f tb/bench.f $(rtl_files) $(model_files) $(bench_files)
 
 build/sim/bench.stamp: stamp-force
@@ -39,7 +43,7 @@ build/sim/bench.stamp: stamp-force
 
 build/sim/obj/bench: build/sim/bench.stamp
 	rm -rf build/sim/obj
-	$(VERILATOR) --binary --timing -j $(BUILD_THREADS) -Wno-fatal --top-module $(TOP)_tb \
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(TOP)_tb \
 	  -Mdir build/sim/obj -o bench -f rtl/files.f -f rtl/models.f -f tb/bench.f \
 	  > build/sim/build.log 2>&1 || (tail -n 30 build/sim/build.log; exit 1)
 
@@ -54,7 +58,7 @@ build/sim/lanes.stamp: stamp-force
 
 build/sim/lanes_%/bench: build/sim/lanes.stamp
 	rm -rf $(@D)
-	$(VERILATOR) --binary --timing -j $(BUILD_THREADS) -Wno-fatal --top-module $(TOP)_lanes_tb \
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(TOP)_lanes_tb \
 	  -GLANES_PER_GROUP=$* -Mdir $(@D) -o bench -f rtl/files.f -f rtl/models.f -f tb/lanes.f \
 	  > build/sim/lanes_$*.log 2>&1 || (tail -n 30 build/sim/lanes_$*.log; exit 1)
 

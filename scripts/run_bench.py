@@ -15,7 +15,8 @@ def run_name(plusargs):
 
 
 def judge(output, returncode):
-    lines = [line for line in output.splitlines() if line.strip()]
+    # Lines that begin with "- " are the simulator's own closing report
+    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
     if returncode != 0:
         return f"exit code {returncode}"
     if FAILURE.search(output):
