@@ -51,7 +51,8 @@ sim: build/sim/obj/bench
 	$(PYTHON) scripts/run_bench.py --binary $< --design design.json --logs build/sim/runs
 
 # Lanes bench at two and three lanes per group
-lanes_inputs := rtl/files.f rtl/models.f $(rtl_files) $(model_files) tb/lanes.f $(wildcard $(call read_list,tb/lanes.f))
+lanes_files := tb/tower_if.sv tb/mmoe_ref_pkg.sv tb/tower_bench_pkg.sv tb/tower_port_checker.sv tb/lanes_tb.sv
+lanes_inputs := rtl/files.f rtl/models.f $(rtl_files) $(model_files) $(lanes_files)
 
 build/sim/lanes.stamp: stamp-force
 	@$(call update_stamp,$(lanes_inputs))
@@ -59,7 +60,7 @@ build/sim/lanes.stamp: stamp-force
 build/sim/lanes_%/bench: build/sim/lanes.stamp
 	rm -rf $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(TOP)_lanes_tb \
-	  -GLANES_PER_GROUP=$* -Mdir $(@D) -o bench -f rtl/files.f -f rtl/models.f -f tb/lanes.f \
+	  -GLANES=$* -Mdir $(@D) -o bench -f rtl/files.f -f rtl/models.f $(lanes_files) \
 	  > build/sim/lanes_$*.log 2>&1 || (tail -n 30 build/sim/lanes_$*.log; exit 1)
 
 lanes: build/sim/lanes_2/bench build/sim/lanes_3/bench
