@@ -516,7 +516,6 @@ package tower_bench_pkg;
           request.data_delay += data_random.range(0, 2);
           request.response_delay += data_random.range(0, 2);
         end
-        expected = write_response(request.addr, request.data, request.busy, refused_config);
         axi_drive_point();
         axi_resets = axi_reset_edges;
         core_resets_at_issue = core_reset_edges;
@@ -539,8 +538,12 @@ package tower_bench_pkg;
           vif.s_axi_wvalid = !w_done && count >= request.data_delay;
           aw_fire = vif.s_axi_awvalid && vif.s_axi_awready === 1'b1;
           w_fire = vif.s_axi_wvalid && vif.s_axi_wready === 1'b1;
-          if ((aw_done || aw_fire) && (w_done || w_fire))
+          if ((aw_done || aw_fire) && (w_done || w_fire)) begin
             write_requests++;
+            expected = write_response(request.addr, request.data, request.busy, refused_config);
+            core_resets_at_issue = core_reset_edges;
+            issue_edge = cycle + 1;
+          end
           axi_drive_point();
           aw_done = aw_done || aw_fire;
           w_done = w_done || w_fire;
@@ -624,8 +627,11 @@ package tower_bench_pkg;
           vif.s_axi_arprot = ~request.addr[4:2];
           vif.s_axi_arvalid = 1'b1;
           ar_fire = vif.s_axi_arready === 1'b1;
-          if (ar_fire)
+          if (ar_fire) begin
             read_requests++;
+            core_resets_at_issue = core_reset_edges;
+            issue_edge = cycle + 1;
+          end
           axi_drive_point();
           if (ar_fire)
             break;

@@ -279,11 +279,11 @@ package tower_tests_pkg;
     task check_after_core_reset(int waiting);
       reg_check(ADDR_CONTROL, 32'h1);
       check_status(status_value(1'b1, 1'b1, waiting, 0), 32'h000F_1F03);
-      reg_check(ADDR_WINDOW, 32'h0);
+      reg_check_shadow(ADDR_WINDOW);
       for (int i = 0; i < 12; i++)
-        reg_check(ADDR_EXPERT_SCALE + 16'(4 * i), 32'h0);
+        reg_check_shadow(ADDR_EXPERT_SCALE + 16'(4 * i));
       for (int i = 0; i < 8; i++)
-        reg_check(ADDR_STAGE + 16'(4 * i), 32'h0);
+        reg_check_shadow(ADDR_STAGE + 16'(4 * i));
       check_counters();
     endtask
 
@@ -319,11 +319,13 @@ package tower_tests_pkg;
 
       // Accesses while rst_n is low, and one in the first cycle after it.
       fork
-        pulse_core_reset(40, 1'b1);
+        pulse_core_reset(60, 1'b1);
         begin
           wait_cycles(6);
           reg_check(ADDR_ID, TOWER_ID);
           reg_write(ADDR_STAGE, 32'hCAFE_0001);
+          reg_write_timed(ADDR_STAGE + 16'h4, 32'hCAFE_0002, 4'hF, 1'b0, 0, 8, 0);
+          reg_write_timed(ADDR_STAGE + 16'h8, 32'hCAFE_0003, 4'hF, 1'b0, 8, 0, 0);
           reg_check(ADDR_SAMPLES_IN, 32'h0);
         end
       join
@@ -598,6 +600,10 @@ package tower_tests_pkg;
       reg_check(ADDR_TASK_SCALE + 16'h8, 32'h0000_FFFF);
       reg_write(ADDR_TASK_SCALE + 16'h8, 32'hFFEE_DDCC, 4'b0110);
       reg_check_shadow(ADDR_TASK_SCALE + 16'h8);
+      for (int i = 0; i < 12; i++) begin
+        reg_write(ADDR_EXPERT_SCALE + 16'(4 * i), data_random.next(), 4'(data_random.range(0, 15)));
+        reg_check_shadow(ADDR_EXPERT_SCALE + 16'(4 * i));
+      end
 
       // load, then window read-back while held and idle
       configure_random(3, 10);
