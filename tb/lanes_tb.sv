@@ -102,7 +102,7 @@ module mmoe_tower_lanes_tb #(
         bench.fail($sformatf("samples %0d and %0d left %0d cycles apart, %0d expected at %0d lanes",
                              id - 1, id, interval, cycles, LANES));
     end
-    $display("FIGURE lanes_%0d_cycles_per_sample %0d", LANES, interval);
+    bench.note($sformatf("FIGURE lanes_%0d_cycles_per_sample %0d", LANES, interval));
     bench.end_bench();
   end
 

@@ -112,6 +112,7 @@ package tower_bench_pkg;
     int seed = 1;
     int errors = 0;
     int max_errors = 1;
+    bit finished = 1'b0;
     longint watchdog_cycles = 400000;
     longint cycle = 0;
     int lanes = 4;
@@ -200,7 +201,12 @@ package tower_bench_pkg;
 
     // ERRORS AND END OF RUN
 
+    // The simulator may run on to the next time step after $finish, so
+    // nothing is printed after the verdict.
     function void finish_run();
+      if (finished)
+        return;
+      finished = 1'b1;
       if (errors == 0 && vif.checker_errors == 0) begin
         $display("%0d samples checked, %0d cycles", samples_checked, cycle);
         $display("BENCH PASS");
@@ -212,9 +218,16 @@ package tower_bench_pkg;
 
     function void fail(string message);
       errors++;
+      if (finished)
+        return;
       $display("ERROR at %0t, cycle %0d, test %s: %s", $time, cycle, test_name, message);
       if (errors + int'(vif.checker_errors) >= max_errors)
         finish_run();
+    endfunction
+
+    function void note(string text);
+      if (!finished)
+        $display("%s", text);
     endfunction
 
     // PROCESSES
@@ -923,8 +936,8 @@ package tower_bench_pkg;
         fail($sformatf("STATUS %h, expected %h under mask %h", status, expected, mask));
     endtask
 
-    function logic [31:0] status_value(bit idle, bit hold, int waiting, int finished);
-      return {12'd0, 4'(finished), 3'd0, 5'(waiting), 6'd0, hold, idle};
+    function logic [31:0] status_value(bit idle, bit hold, int waiting, int complete);
+      return {12'd0, 4'(complete), 3'd0, 5'(waiting), 6'd0, hold, idle};
     endfunction
 
     task check_counters();
@@ -1120,7 +1133,7 @@ package tower_bench_pkg;
       bit valid;
       start();
       reset_both(8);
-      $display("test %s, seed %0d, clk period %0d ps", test_name, seed, vif.period_ps);
+      note($sformatf("test %s, seed %0d, clk period %0d ps", test_name, seed, vif.period_ps));
       reg_check(ADDR_ID, TOWER_ID);
       reg_check(ADDR_CONTROL, 32'h1);
       reg_read(ADDR_LANES, value, valid);

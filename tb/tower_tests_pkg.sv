@@ -51,7 +51,7 @@ package tower_tests_pkg;
         if (latency > worst)
           worst = latency;
       end
-      $display("FIGURE latency_cycles %0d", worst);
+      note($sformatf("FIGURE latency_cycles %0d", worst));
       if (worst > 600)
         fail($sformatf("latency %0d cycles, more than 600", worst));
 
@@ -70,9 +70,9 @@ package tower_tests_pkg;
         count++;
       end
       if (total % count == 0)
-        $display("FIGURE cycles_per_sample %0d", total / count);
+        note($sformatf("FIGURE cycles_per_sample %0d", total / count));
       else
-        $display("FIGURE cycles_per_sample %.3f", real'(total) / count);
+        note($sformatf("FIGURE cycles_per_sample %.3f", real'(total) / count));
       if (total != 576 * count)
         fail($sformatf("mean interval %.3f cycles per sample, must be 576", real'(total) / count));
       check_counters();
@@ -168,7 +168,7 @@ package tower_tests_pkg;
         send_sample({file_samples[2 * n + 1], file_samples[2 * n]});
       end
       wait_drained(count * 576 + 2000);
-      $display("vectors %s: %0d samples compared", name, count);
+      note($sformatf("vectors %s: %0d samples compared", name, count));
     endtask
 
     task test_vectors();
