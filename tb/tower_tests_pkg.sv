@@ -90,36 +90,58 @@ package tower_tests_pkg;
     logic [255:0] file_gates [64];
     logic [255:0] file_experts [512];
 
-    task read_vector_file(string path);
-      int handle;
-      handle = $fopen(path, "r");
-      if (handle == 0) begin
-        fail($sformatf("cannot open %s", path));
-        finish_run();
+    // A file that is missing or short leaves the fill pattern in place.
+    localparam logic [255:0] UNREAD = {8{32'hDEAD_BEEF}};
+
+    function int unread_entries(int count);
+      int missing;
+      missing = 0;
+      foreach (file_expert_words[i])
+        missing += file_expert_words[i] === UNREAD;
+      foreach (file_gate_words[i])
+        missing += file_gate_words[i] === UNREAD;
+      foreach (file_scales[i])
+        missing += file_scales[i] === UNREAD[31:0];
+      for (int n = 0; n < count; n++) begin
+        missing += file_logits[n] === UNREAD;
+        missing += file_gates[n] === UNREAD;
+        for (int k = 0; k < 2; k++)
+          missing += file_samples[2 * n + k] === UNREAD;
+        for (int k = 0; k < 4; k++)
+          missing += file_outputs[4 * n + k] === UNREAD;
+        for (int k = 0; k < 8; k++)
+          missing += file_experts[8 * n + k] === UNREAD;
       end
-      $fclose(handle);
-    endtask
+      return missing;
+    endfunction
 
     task run_vector_case(string name, bit first_case);
       string folder;
       int count;
+      int missing;
       logic [3:0][255:0] beats;
       logic [3:0][7:0][7:0] logits;
       logic [3:0][7:0][7:0] gates;
       logic [7:0][31:0][7:0] experts;
       logic [3:0][255:0] file_beats;
       folder = {"tests/cases/", name, "/"};
-      foreach (file_count[i])
-        file_count[i] = 'x;
-      read_vector_file({folder, "count.hex"});
-      read_vector_file({folder, "expert_weights.hex"});
-      read_vector_file({folder, "gate_weights.hex"});
-      read_vector_file({folder, "scales.hex"});
-      read_vector_file({folder, "samples.hex"});
-      read_vector_file({folder, "outputs.hex"});
-      read_vector_file({folder, "logits.hex"});
-      read_vector_file({folder, "gates.hex"});
-      read_vector_file({folder, "experts.hex"});
+      file_count[0] = UNREAD[31:0];
+      foreach (file_expert_words[i])
+        file_expert_words[i] = UNREAD;
+      foreach (file_gate_words[i])
+        file_gate_words[i] = UNREAD;
+      foreach (file_scales[i])
+        file_scales[i] = UNREAD[31:0];
+      foreach (file_samples[i])
+        file_samples[i] = UNREAD;
+      foreach (file_outputs[i])
+        file_outputs[i] = UNREAD;
+      foreach (file_logits[i])
+        file_logits[i] = UNREAD;
+      foreach (file_gates[i])
+        file_gates[i] = UNREAD;
+      foreach (file_experts[i])
+        file_experts[i] = UNREAD;
       $readmemh({folder, "count.hex"}, file_count);
       $readmemh({folder, "expert_weights.hex"}, file_expert_words);
       $readmemh({folder, "gate_weights.hex"}, file_gate_words);
@@ -131,14 +153,19 @@ package tower_tests_pkg;
       $readmemh({folder, "experts.hex"}, file_experts);
       count = int'(file_count[0]);
       if ($isunknown(file_count[0]) || count < 1 || count > 64) begin
-        fail($sformatf("%s: sample count %h", name, file_count[0]));
+        fail($sformatf("%s: count.hex missing or holding %h", name, file_count[0]));
+        return;
+      end
+      missing = unread_entries(count);
+      if (missing != 0) begin
+        fail($sformatf("%s: %0d entries missing from the vector files", name, missing));
         return;
       end
 
       // The bench model must agree with every file before the tower is judged.
       for (int n = 0; n < count; n++) begin
-        tower_model::compute_sample({file_samples[2 * n + 1], file_samples[2 * n]}, file_expert_words, file_gate_words,
-                       file_scales, beats, logits, gates, experts);
+        tower_model::compute_sample({file_samples[2 * n + 1], file_samples[2 * n]}, file_expert_words,
+                                    file_gate_words, file_scales, beats, logits, gates, experts);
         for (int t = 0; t < TASKS; t++)
           file_beats[t] = file_outputs[4 * n + t];
         if (beats !== file_beats)
