@@ -99,3 +99,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - -
      - -
      - 7590
+   * - layout-07, stream registers kept along their pins (layout_stream_registers)
+     - GDS
+     - 9.5
+     - 0.0
+     - 8.9
+     - 0
+     - 0
+     - 8098.4
