@@ -177,6 +177,7 @@ package tower_bench_pkg;
     int write_requests = 0;
     int read_requests = 0;
     bit axi_jitter = 1'b0;
+    realtime last_drive_point = -1.0;
 
     function new(virtual tower_if bus);
       vif = bus;
@@ -496,6 +497,14 @@ package tower_bench_pkg;
       do
         @(negedge vif.clk);
       while (vif.axi_clk !== 1'b0);
+      last_drive_point = $realtime;
+    endtask
+
+    // An access queued at the drive point where the last one ended starts
+    // there, which keeps back-to-back accesses one AXI cycle apart.
+    task axi_start_point();
+      if ($realtime != last_drive_point)
+        axi_drive_point();
     endtask
 
     function bit axi_reset_since(longint edges);
@@ -529,7 +538,7 @@ package tower_bench_pkg;
           request.data_delay += data_random.range(0, 2);
           request.response_delay += data_random.range(0, 2);
         end
-        axi_drive_point();
+        axi_start_point();
         axi_resets = axi_reset_edges;
         core_resets_at_issue = core_reset_edges;
         issue_edge = cycle + 1;
@@ -624,7 +633,7 @@ package tower_bench_pkg;
         result = '0;
         if (axi_jitter)
           request.response_delay += data_random.range(0, 2);
-        axi_drive_point();
+        axi_start_point();
         axi_resets = axi_reset_edges;
         core_resets_at_issue = core_reset_edges;
         issue_edge = cycle + 1;
