@@ -327,6 +327,8 @@ def check_chains(layout, masters, failures):
         return None
 
     flops = {name for name, c in components.items() if "SI" in masters[c["master"]]["pins"]}
+    plain = [name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
+    failures.check(not plain, f"{len(plain)} flops or latches without scan, such as {plain[:3]}")
 
     # Repair puts buffers and inverter pairs between the flops of a chain, so the
     # walk follows nets through them

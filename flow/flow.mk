@@ -105,7 +105,7 @@ flow-check: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/check_targets.py --def $(FLOW_RESULTS)/3_detail.def $(flow_check_args) \
 	  --density $(FLOW_RESULTS)/reports/3_detail.density.csv
 
-# The check must catch a pin moved to the south edge, a turned macro and a cut chain
+# The check must catch a pin moved to the south edge, a turned macro, a cut chain and a plain flop
 flow-check-test: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
 

@@ -20,10 +20,15 @@ def break_chain(text):
     return re.sub(r"\( (\S+) SI \)", "", text, count=1)
 
 
+def unswap_flop(text):
+    return re.sub(r" SDFHx1_ASAP7_75t_(\w+) ", r" DFFHQNx1_ASAP7_75t_\1 ", text, count=1)
+
+
 MUTANTS = [
     ("pin on the south edge", move_pin_south, "on the south edge"),
     ("weight macro turned", turn_macro, "pins face east, expected west"),
     ("chain cut", break_chain, "scan flops on no chain"),
+    ("flop left without scan", unswap_flop, "without scan"),
 ]
 
 
