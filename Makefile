@@ -137,7 +137,7 @@ early: $(FLOW_RESULTS)/3_detail.def
 	$(SIGNOFF) --early $<
 
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants
 
 signoff: flow-final
 	$(SIGNOFF)
