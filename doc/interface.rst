@@ -105,9 +105,10 @@ Offset   Name                Kind  Reset        Fields
 =======  ==================  ====  ===========  ===============================================
 0x0000   ``ID``              RO    0x4D4D4F45   constant
 0x0004   ``CONTROL``         RW    0x00000001   [0] ``HOLD``: stops sample starts
-0x0008   ``STATUS``          RO    see fields   [0] ``IDLE``, [1] ``HOLD``, [12:8] samples in the
-                                                sample buffer (0 to 16), [19:16] samples in the
-                                                output buffer (0 to 8)
+0x0008   ``STATUS``          RO    see fields   [0] ``IDLE``, [1] ``HOLD``, [12:8] samples
+                                                holding a sample buffer slot (0 to 16),
+                                                [19:16] samples holding an output buffer
+                                                slot (0 to 8)
 0x000C   ``LANES``           RO    ``L``        lanes per expert group
 0x0010   ``SAMPLES_IN``      RO    0            complete samples taken by the intake, wraps
 0x0014   ``SAMPLES_OUT``     RO    0            samples whose beat 3 was taken, wraps
@@ -123,6 +124,11 @@ Offset   Name                Kind  Reset        Fields
 0x0080   ``STAGE[i]``        RW    0            bits ``[32i+31:32i]`` of the 256-bit staging
                                                 register, ``i = 0..7`` at 0x0080 + 4i
 =======  ==================  ====  ===========  ===============================================
+
+A complete sample holds its sample buffer slot until its last feature word
+has been read by the array, and a held beat 0 is not counted. A sample holds
+its output buffer slot from its start until its beat 3 is taken, so both
+counts include a sample that is computing.
 
 Bits not named read as 0 and are ignored on write. ``WSTRB`` selects the
 bytes written in ``CONTROL``, ``EXPERT_SCALE``, ``TASK_SCALE`` and ``STAGE``.
@@ -195,7 +201,13 @@ A reset of either domain is sampled at the clock edge of its domain. In the
 first reset cycle a handshake on that domain's ports can still complete, and
 its transfer is dropped with the domain's state. From the second reset cycle
 until the registered reset rises again, the ready and valid outputs of that
-domain are low. The AXI front end answers an access with SLVERR while
-the core is in reset, even when ``rst_n`` was low for a single ``clk`` edge
-between two ``axi_clk`` edges, because the core holds its reset indication
-for two ``clk`` cycles.
+domain are low.
+
+The core domain gives the AXI front end a reset indication. It falls at the
+first ``clk`` edge at which ``rst_n`` is sampled low and rises two ``clk``
+edges after the first edge at which ``rst_n`` is sampled high again, so an
+``axi_clk`` edge sees it even when ``rst_n`` was low for a single ``clk``
+edge. An access is outstanding from the edge that accepts its last channel
+(AW and W, or AR) until its response handshake. Every access that is
+outstanding while the indication is low ends with SLVERR, and so does every
+access accepted while it is low.

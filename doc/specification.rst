@@ -166,8 +166,9 @@ samples and the output buffer 8.
 Latency
 ~~~~~~~
 
-Latency is counted from the cycle in which the last input beat of a sample is
-accepted to the cycle in which the first output beat of that sample is valid,
+Latency is the number of cycles from the cycle in which the last input beat
+of a sample is accepted (valid and ready both high) to the first cycle in
+which the first output beat of that sample is valid,
 with ``task_out_ready`` high and no other sample queued ahead. A queued
 sample also waits up to 576 cycles for each sample ahead of it, and that
 wait is not latency. The limit is 600 cycles at ``L = 4``.
