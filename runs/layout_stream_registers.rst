@@ -30,3 +30,8 @@ Final hold WNS (ps)              9.8        8.9
 
 The output registers fed by the last rows of the output buffer still lie up to
 30 um from their pins. The distance is not part of the target check.
+
+A sign-off run of slack, clocks, electrical, placement, grid, macros, routing
+and DRC passed on layout-07, with setup slack +7.2 ps and hold slack +8.6 ps.
+Its DRC deck ran on 72 of the die's 357 windows. Power, drop, LVS and antenna
+were not run.
