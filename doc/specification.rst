@@ -295,3 +295,125 @@ chains of their own, so that no chain changes clock domain. Clock gates
 ``scan_en``) sit on each expert group's lanes, each requantizer, the
 reducers, the softmax, the input and output registers and the configuration
 registers.
+
+Physical plan
+-------------
+
+Size
+~~~~
+
+The first full synthesis at ``L = 4`` gave 45,979 cells (8,175 flops, 45
+clock gates) and 6,602 um2 of standard cells, against the plan's estimate
+of about 48,000. The eight expert groups take about 3,070 cells each, the
+softmax 7,400, each reducer 1,450, and the weight store, configuration
+registers and task output about 3,100, 2,900 and 2,000. Layout adds about
+25% of cell area, most of it hold buffers on the scan links. The seven
+macros take 7,736 um2.
+
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze from the frozen netlist:
+
+* core area = (standard-cell area + macro area) / 0.46,
+* core width / core height = 1.3.
+
+With 6,602 um2 of cells this gives about 201 x 155 um. The frozen figures
+are set in the flow's block setup and given in the README. The die adds a
+2.16 um margin, a multiple of the row height and of the M4 pitch, on each
+side. Utilization is measured the same way on the placed design by the
+flow's target check.
+
+Floorplan
+~~~~~~~~~
+
+The macros are 84 um tall at most, about 55% of the core height, so they
+stand in one south band, flush on the south core edge, and the logic that
+reads them sits above. Every macro has its pins on its west edge (M4), and
+only orientations N and MY are used, so the pins can face their logic.
+
+From west to east the band holds:
+
+* the sample buffer, mirrored so its pins face east, at the west core edge,
+* a 20 um strip for the intake logic,
+* weight pair 0: ``u_weight_0`` mirrored, a 14 um channel, ``u_weight_1``
+  in N, so both face the channel that holds their read select and channel
+  register,
+* a 22 um channel in front of the gate memory's 520 pins, then the gate
+  memory in N,
+* weight pair 1 in the same form as pair 0,
+* the output buffer in N at the east core edge, its pins facing the task-out
+  logic.
+
+Each weight half runs up from its own channel, the gate word from the middle,
+and the feature broadcast is 8 bits along the north band. The lanes of groups
+0 to 3 sit over pair 0 and those of groups 4 to 7 over pair 1, with the
+reducers and the softmax above the gate memory. The placer finds this
+arrangement from the connectivity, so no region constraint is used for it.
+Measured at placement, the north band is at about 30% density and the middle
+column at 45%.
+
+Macros keep a halo of 2.16 um, and no row runs under a macro.
+
+Pins and port registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* West edge: ``sample_in_*``, in bit order, above the sample buffer.
+* East edge: ``task_out_*``, in bit order, above the output buffer.
+* North edge: ``clk``, ``axi_clk`` and the resets in the middle, the AXI
+  write channels to their west and the read channels to their east, scan
+  ports towards the corners.
+* South edge: nothing.
+
+The sample-in input delay of 612 ps leaves 941 - 612 - 28 = 301 ps for the
+wire, the input logic and the setup time of the input register. The input
+and output stream registers are therefore kept in 10 um strips along their
+edges, so every such register sits within about 20 to 30 um of its pin. The
+task-out budget of 425 ps leaves 488 ps for clock-to-output and the wire.
+The AXI ports have 940 ps of their 1882 ps clock on each side.
+
+Power grid
+~~~~~~~~~~
+
+The budget is 3% of 0.7 V, 21 mV, on each rail. The load is about 60 mW of
+logic at TT plus 23 mW in the macros (4 mW for each weight macro, 3 mW for
+the gate memory, 2 mW for each register file), about 83 mW or 119 mA.
+
+* M1 and M2 carry the follow-pin rails.
+* M5 straps 0.12 um wide every 2.7 um for each net. They cross the macros'
+  M4 supply pins and carry most of the drop.
+* M8 straps 0.8 um wide every 10.8 um, joined to M5 by via arrays at most
+  three cuts long, which keeps M6 tracks free for routing over the macros.
+* M9 straps 1.6 um wide every 21.6 um carry the block's supply pins. M8 and
+  M9 carry no signal.
+* Via arrays above M6 use a cut pitch of 0.114 um, because the default arrays
+  break the via spacing rules.
+
+The router's grid analysis of the routed layout at an activity of 0.2 (164 mW
+at SS) gave 35 mV at the register files and 28 mV in the logic with this
+grid, which scales to about 16 mV (2.3%) and 13 mV (1.8%) at 119 mA. The
+figure that counts is sign-off's drop on the workload's power, given in the
+README.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge. The macros' clock pins are
+taken off the net before the tree is built and hung on the register tree
+afterwards, so the macros are clocked at register depth. The tree builder's
+skew is bounded at 30 ps. ``axi_clk`` is a small tree near the north edge,
+and buffers in series at its root bring its insertion delay to that of
+``clk``, because paths between the two clocks are timed at one ``clk``
+period. The balance is adjusted again after global routing and measured on
+the final layout at both corners.
+
+Scan
+~~~~
+
+Flops are swapped for scan flops after the floorplan, and 16 chains are
+stitched by location after the first global placement. The ASAP7 scan flop
+has only an inverted output, so every chain inverts at each flop. The 161
+flops on ``axi_clk`` form one chain of their own, and the remaining flops
+form 15 chains of 535 or 536 flops on ``clk``. The plan's two rules, chains
+of nearly equal length and no chain across the two clocks, cannot both hold
+at this flop count, and we keep the second. ``scan_en`` gets a buffer tree.
