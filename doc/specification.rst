@@ -414,6 +414,6 @@ Flops are swapped for scan flops after the floorplan, and 16 chains are
 stitched by location after the first global placement. The ASAP7 scan flop
 has only an inverted output, so every chain inverts at each flop. The 161
 flops on ``axi_clk`` form one chain of their own, and the remaining flops
-form 15 chains of 535 or 536 flops on ``clk``. The plan's two rules, chains
+form 15 chains of 534 or 535 flops on ``clk``. The plan's two rules, chains
 of nearly equal length and no chain across the two clocks, cannot both hold
 at this flop count, and we keep the second. ``scan_en`` gets a buffer tree.
