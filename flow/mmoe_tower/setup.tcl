@@ -4,8 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set threads 8
 
 # Core outline from flow/outline.py, frozen with the RTL
-set core_width  203.148
-set core_height 156.330
+set core_width  201.312
+set core_height 154.980
 set core_margin 2.16                   ;# a multiple of the row height and the M4 pitch
 
 # LIBRARIES
