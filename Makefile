@@ -7,6 +7,7 @@ PYTHON := python3
 VERILATOR := verilator
 BUILD_THREADS := 4
 SIGNOFF := signoff run signoff/$(TOP).toml
+SIGNOFF_OPTIONS ?=
 
 read_list = $(shell grep -s -v -E '^[[:space:]]*($$|\#|//)' $(1))
 rtl_files := $(call read_list,rtl/files.f)
@@ -102,7 +103,7 @@ synth-count: build/synth/synth.stamp
 # The placed netlist carries the scan flops and stitched chains.
 EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_detail.v
 
-$(FLOW_RESULTS)/3_detail.v: $(FLOW_RESULTS)/3_detail.odb
+$(FLOW_RESULTS)/3_detail.v: $(FLOW_RESULTS)/3_detail.odb ;
 
 build/eq/placed.stamp: stamp-force $(EQUIV_NETLIST)
 	@$(call update_stamp,$(EQUIV_NETLIST) rtl/files.f $(rtl_files) $(EQUIV_SCRIPTS))
@@ -139,14 +140,14 @@ early: $(FLOW_RESULTS)/3_detail.def
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants
 
-signoff: flow-final
-	$(SIGNOFF)
+signoff: flow-gds
+	$(SIGNOFF) $(SIGNOFF_OPTIONS)
 
 ci: tools-check
 	@command -v $(VERILATOR) > /dev/null || { echo "$(VERILATOR) is not installed"; exit 1; }
 	@command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
 	$(PYTHON) scripts/check_design_lists.py
-	$(MAKE) signoff-ci model flow-place flow-logs eqcheck early flow-check
+	$(MAKE) signoff-ci model flow-place flow-logs eqcheck early flow-check flow-check-test
 
 clean:
 	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)

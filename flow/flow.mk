@@ -74,8 +74,10 @@ $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.
 	@$(flow_env) $(PNR) $(FLOW_DIR)/lib/$(flow_script_$*).tcl > $(FLOW_RESULTS)/logs/$*.log 2>&1 \
 	  || (tail -n 30 $(FLOW_RESULTS)/logs/$*.log; echo "layout stage $* failed, see $(FLOW_RESULTS)/logs/$*.log"; exit 1)
 
-$(FLOW_RESULTS)/3_detail.def: $(FLOW_RESULTS)/3_detail.odb
-$(FLOW_RESULTS)/7_final.def: $(FLOW_RESULTS)/7_final.odb
+# The stage writes these beside its database. The empty recipe makes make look at
+# their dates again, or the GDS is streamed from the old DEF on the first call.
+$(FLOW_RESULTS)/3_detail.def: $(FLOW_RESULTS)/3_detail.odb ;
+$(FLOW_RESULTS)/7_final.def: $(FLOW_RESULTS)/7_final.odb ;
 
 # Detailed routing starts only from a global route without overflow
 $(FLOW_RESULTS)/5_groute.overflow: $(FLOW_RESULTS)/5_groute.odb $(FLOW_DIR)/check_overflow.py
