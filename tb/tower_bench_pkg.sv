@@ -156,6 +156,7 @@ package tower_bench_pkg;
     beat_t source_queue [$];
     int source_gap_percent = 0;
     int sink_ready_percent = 100;
+    longint sink_hold_last_until = 0;   // beat 3 waits until this cycle
     bit source_taken = 1'b0;
     bit source_flush = 1'b0;
 
@@ -380,6 +381,8 @@ package tower_bench_pkg;
           end
         end
         vif.task_out_ready = sink_random.percent(sink_ready_percent);
+        if (vif.task_out_valid === 1'b1 && vif.task_out_task === 2'd3 && cycle < sink_hold_last_until)
+          vif.task_out_ready = 1'b0;
       end
     endtask
 

@@ -11,6 +11,48 @@ package tower_tests_pkg;
       super.new(bus);
     endfunction
 
+    // STATUS POLLING
+
+    bit polling = 1'b0;
+    longint poll_issued [$];
+    longint poll_answered [$];
+    logic [31:0] poll_values [$];
+
+    // Reads STATUS back to back and keeps each value with the cycles that
+    // bound the moment it was taken.
+    task poll_status_reads();
+      axi_result_t result;
+      longint issued;
+      while (polling) begin
+        issued = cycle;
+        axi_read(ADDR_STATUS, 0, result);
+        if (result.dropped || result.resp !== OKAY)
+          fail($sformatf("STATUS read answered %b while polling", result.resp));
+        poll_issued.push_back(issued);
+        poll_answered.push_back(cycle);
+        poll_values.push_back(result.data);
+      end
+    endtask
+
+    // Every value taken inside the stretch must show the array busy and the
+    // hold clear.
+    function void check_busy_stretch(longint busy_from, longint busy_to, int min_reads);
+      int judged;
+      judged = 0;
+      foreach (poll_values[i])
+        if (poll_issued[i] >= busy_from && poll_answered[i] <= busy_to) begin
+          judged++;
+          if (poll_values[i][1:0] !== 2'b00)
+            fail($sformatf("STATUS %h read between cycles %0d and %0d, while samples stream back to back",
+                           poll_values[i], poll_issued[i], poll_answered[i]));
+        end
+      if (judged < min_reads)
+        fail($sformatf("bench error: %0d STATUS reads fell inside the busy stretch", judged));
+      poll_issued.delete();
+      poll_answered.delete();
+      poll_values.delete();
+    endfunction
+
     // WORKLOAD
 
     task test_workload();
@@ -55,10 +97,20 @@ package tower_tests_pkg;
       if (worst > 600)
         fail($sformatf("latency %0d cycles, more than 600", worst));
 
-      // Back to back: the first beats leave at the start cadence.
+      // Back to back: the first beats leave at the start cadence, and STATUS
+      // reads busy from the first start until the last sample is out. Each
+      // start overlaps the tail of the sample before it.
       first_id = sample_ids;
       send_random_samples(26);
+      polling = 1'b1;
+      fork
+        poll_status_reads();
+      join_none
       wait_drained(30 * 576 + 2000);
+      polling = 1'b0;
+      wait (reads_done == reads_queued);
+      if (first_valid_by_id.exists(first_id + 25))
+        check_busy_stretch(arrival_by_id[first_id] + 8, first_valid_by_id[first_id + 25] - 16, 500);
       steady_first = first_id + 2;
       total = 0;
       count = 0;
@@ -301,6 +353,40 @@ package tower_tests_pkg;
         fail($sformatf("read of %h across a core reset answered %b with %h", addr, result.resp, result.data));
     endtask
 
+    // A one-edge core reset at each clk edge of an access's trip through the
+    // crossing, from the edge that takes it to past its response. The reset
+    // clears the staging register, so a write that slips past it shows.
+    task core_reset_sweep(int delays);
+      axi_result_t result;
+      for (int delay = 0; delay < delays; delay++) begin
+        fork
+          axi_read(ADDR_ID, 0, result);
+          begin
+            wait_axi_request(1'b0);
+            wait_cycles(delay);
+            hold_core_reset(1);
+          end
+        join
+        check_read_result(ADDR_ID, result);
+        if (result.resp === OKAY && result.data !== TOWER_ID)
+          fail($sformatf("read of ID cut %0d edges in answered %h", delay, result.data));
+        reg_check(ADDR_LANES, lanes);
+
+        fork
+          axi_write(ADDR_STAGE + 16'h4, 32'h5A5A_0000 | delay, 4'hF, 0, 0, 0, result);
+          begin
+            wait_axi_request(1'b1);
+            wait_cycles(delay);
+            hold_core_reset(1);
+          end
+        join
+        if (result.dropped || result.must_error && result.resp !== SLVERR)
+          fail($sformatf("write cut %0d edges in by a core reset: dropped %b, answered %b",
+                         delay, result.dropped, result.resp));
+        reg_check_shadow(ADDR_STAGE + 16'h4);
+      end
+    endtask
+
     // After a core reset the registers hold their reset values and the hold
     // bit keeps new samples waiting.
     task check_after_core_reset(int waiting);
@@ -377,6 +463,8 @@ package tower_tests_pkg;
       write_across_core_reset(ADDR_STAGE + 16'h1C, 32'h0BAD_F00D, 0, 1);
       reg_check(ADDR_STAGE + 16'h1C, 32'h0);
       check_after_core_reset(0);
+      core_reset_sweep(10);
+      check_after_core_reset(0);
 
       // A window command cut by the reset may or may not reach the macro, so
       // the word is written again afterwards.
@@ -385,16 +473,26 @@ package tower_tests_pkg;
       write_across_core_reset(ADDR_WINDOW, 32'h8000_0000 | 77, 1, 1);
       load_expert_word(77, data_random.word());
 
-      // Stalled sink with a beat waiting: valid must fall and stay low.
+      // Stalled sink with two finished samples waiting: valid must fall at a
+      // one-edge reset and not rise again, and stay low through a long one.
       load_random_scales(0);
       set_hold(1'b0);
       sink_ready_percent = 0;
       id = sample_ids;
       send_random_samples(3);
       wait_until_first_valid(id, 1500);
-      wait_cycles(200);
+      wait_cycles(700);
       pulse_core_reset(1, 1'b0);
       wait_cycles(1500);
+      check_after_core_reset(0);
+      load_random_scales(0);
+      set_hold(1'b0);
+      id = sample_ids;
+      send_random_samples(2);
+      wait_until_first_valid(id, 1500);
+      wait_cycles(100);
+      pulse_core_reset(20, 1'b1);
+      wait_cycles(200);
       check_after_core_reset(0);
       load_random_scales(0);
       set_hold(1'b0);
@@ -405,13 +503,38 @@ package tower_tests_pkg;
       sink_ready_percent = 100;
       wait_drained(3000);
 
-      // Samples offered right after a reset wait for the hold to clear.
+      // One-edge resets while the sink drains finished samples, so that the
+      // reset meets a beat being taken or assembled.
+      for (int k = 0; k < 4; k++) begin
+        load_random_scales(0);
+        set_hold(1'b0);
+        sink_ready_percent = 0;
+        id = sample_ids;
+        send_random_samples(2);
+        wait_until_first_valid(id, 1500);
+        wait_cycles(600);
+        sink_ready_percent = 100;
+        wait_cycles(2 * k + 1);
+        pulse_core_reset(1, k % 2 == 1);
+        wait_cycles(100);
+        check_after_core_reset(0);
+      end
+
+      // Samples offered from within a reset, taken as soon as ready rises,
+      // wait for the hold to clear and then use the reloaded configuration.
+      load_random_scales(0);
+      set_hold(1'b0);
       send_random_samples(2);
       wait_beats_accepted(2, 2000);
-      pulse_core_reset(3, 1'b1);
+      do
+        @(negedge vif.clk);
+      while (vif.axi_clk !== 1'b0);
+      vif.rst_n = 1'b0;
       source_flush = 1'b1;
-      wait_cycles(4);
+      wait_cycles(2);
       send_random_samples(3);
+      wait_cycles(1);
+      vif.rst_n = 1'b1;
       wait_cycles(1200);
       check_after_core_reset(3);
       load_random_scales(0);
@@ -494,6 +617,7 @@ package tower_tests_pkg;
 
     task test_axi_reset();
       int index;
+      axi_result_t result;
       watchdog_cycles = 150000;
       start_bench();
       configure_random(2, 0);
@@ -531,6 +655,24 @@ package tower_tests_pkg;
         write_across_axi_reset(7, 32'hA5A5_0007, 0, 0, 30, 4, 1);
       join
       reg_check(ADDR_CONTROL, 32'h0);
+
+      // A one-edge AXI reset at each step of a read's trip through the core.
+      // The next read is offered in the first cycle after the reset and must
+      // get its own answer, not the one the core gave the cut read.
+      for (int delay = 0; delay < 6; delay++) begin
+        fork
+          axi_read(ADDR_ID, 12, result);
+          begin
+            wait_axi_request(1'b0);
+            repeat (delay)
+              axi_drive_point();
+            pulse_axi_reset(1);
+          end
+        join
+        if (!result.dropped)
+          fail($sformatf("bench error: the AXI reset %0d cycles after the read did not cut it", delay));
+        reg_check_shadow(ADDR_STAGE + 16'(4 * delay));
+      end
 
       wait_drained(20000);
       check_counters();
@@ -735,7 +877,11 @@ package tower_tests_pkg;
 
     // FULL BUFFERS
 
+    localparam int RACE_OFFSETS = 12;
+    localparam int RACE_LEAD = 16;
+
     task test_buffers();
+      int id;
       watchdog_cycles = 150000;
       start_bench();
       configure_random(2, 0);
@@ -765,6 +911,20 @@ package tower_tests_pkg;
       sink_ready_percent = 40;
       wait_drained(20 * 576 + 4000);
       check_status(status_value(1'b1, 1'b0, 0, 0), '1);
+      check_counters();
+
+      // The sink takes the last beat of one sample near the moment the next
+      // sample writes its final byte, so that the early read of the next
+      // first beat meets that byte at each step.
+      sink_ready_percent = 100;
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        id = sample_ids;
+        send_random_samples(2);
+        wait_until_first_valid(id, 1500);
+        sink_hold_last_until = first_valid_by_id[id] + 576 - RACE_LEAD + offset;
+        wait_drained(3000);
+      end
+      sink_hold_last_until = 0;
       check_counters();
     endtask
 
