@@ -111,8 +111,8 @@ flow-check: $(FLOW_RESULTS)/3_detail.def
 flow-check-test: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
 
-flow-picture: $(FLOW_RESULTS)/3_detail.def
-	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_RESULTS)/3_detail.def doc/images/placement.png \
+flow-picture: $(FLOW_RESULTS)/7_final.def
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_RESULTS)/7_final.def doc/images/placement.png \
 	  $(addprefix --lef ,$(flow_lefs))
 
 flow-outline: $(FLOW_NETLIST)

@@ -8,14 +8,20 @@ import klayout.lay as lay
 # Drawing order and colour of each kind of instance
 KINDS = {
     "die": 0x404040,
+    "fill": 0x202838,
     "cell": 0x7f8fbf,
+    "clock": 0xe04040,
     "tap": 0x505050,
     "flop": 0xe0a040,
     "macro": 0x60c060,
 }
 
 
-def kind_of(master):
+def kind_of(master, name):
+    if master.startswith(("FILLER", "DECAP")):
+        return "fill"
+    if name.startswith(("clkbuf", "clkload")) or "_balance_" in name or name.endswith("_clock_buffer"):
+        return "clock"
     if master.startswith("fake"):
         return "macro"
     if master.startswith(("SDF", "DFF", "ICG")):
@@ -26,7 +32,7 @@ def kind_of(master):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draws the placed cells and macros of a DEF")
+    parser = argparse.ArgumentParser(description="Draws the placed cells, clock buffers and macros of a DEF")
     parser.add_argument("def_file")
     parser.add_argument("image")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
@@ -39,6 +45,7 @@ def main():
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE : 200/0"
     config.macro_resolution_mode = 1
+    config.instance_property_name = "name"
     for setting in ("routing", "special_routing", "pins", "obstructions", "via_geometry", "labels", "lef_pins"):
         setattr(config, f"produce_{setting}", False)
     layout = db.Layout()
@@ -48,7 +55,7 @@ def main():
     # One layer per kind, filled with the instance boxes
     layers = {kind: layout.layer(db.LayerInfo(201 + index, 0, kind)) for index, kind in enumerate(KINDS)}
     for inst in top.each_inst():
-        top.shapes(layers[kind_of(inst.cell.name)]).insert(inst.bbox())
+        top.shapes(layers[kind_of(inst.cell.name, inst.property("name") or "")]).insert(inst.bbox())
     top.shapes(layers["die"]).insert(top.bbox())
 
     view = lay.LayoutView()

@@ -11,7 +11,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.2
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+# M9 every 10.8 um, VDD first, so that a VDD strap lies over each register file at the
+# south corners. At twice that pitch their drop was 3.7% of the supply.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Default cut arrays above M6 break the via spacing rules of the kit
