@@ -9,6 +9,8 @@ PNR := laypnr -no_init -no_splash -exit
 FLOW_HOOK_DIR := $(wildcard tools/pnr)
 
 # SIMULATION
+# $(SCAN_SIM_RUN) FILE_LIST TOP LOG, run in the folder of the file list
+SCAN_SIM_RUN := tools/scan_sim.sh
 # $(call sim_four_state,FILE_LIST,TOP,SEED,LOG)
 sim_four_state = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
