@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower
@@ -19,11 +20,11 @@ bench_files := $(wildcard $(call read_list,tb/bench.f))
 update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-.PHONY: all model sim lanes xcheck synth synth-count eqcheck eqcheck-synth early ci signoff \
+.PHONY: all model sim lanes xcheck synth synth-count equiv equiv-synth scan-sim scan-sim-test early ci signoff \
   signoff-ci flow-logs clean stamp-force
 .DELETE_ON_ERROR:
 
-all: synth
+all: handoff
 
 stamp-force:
 
@@ -123,8 +124,8 @@ build/eq/synth.pass: build/eq/synth.stamp
 	  || (tail -n 20 build/eq/synth.log; exit 1)
 	touch $@
 
-eqcheck: build/eq/placed.pass
-eqcheck-synth: build/eq/synth.pass
+equiv: build/eq/placed.pass
+equiv-synth: build/eq/synth.pass
 
 # LAYOUT
 # The flow hashes the netlist but leaves it to this file to rebuild it.
@@ -138,7 +139,7 @@ early: $(FLOW_RESULTS)/3_detail.def
 	$(SIGNOFF) --early $<
 
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 signoff: flow-gds
 	$(SIGNOFF) $(SIGNOFF_OPTIONS)
@@ -147,7 +148,22 @@ ci: tools-check
 	@command -v $(VERILATOR) > /dev/null || { echo "$(VERILATOR) is not installed"; exit 1; }
 	@command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
 	$(PYTHON) scripts/check_design_lists.py
-	$(MAKE) signoff-ci model flow-place flow-logs eqcheck early flow-check flow-check-test
+	$(MAKE) signoff-ci model flow-place flow-logs equiv early flow-check flow-check-test
 
 clean:
 	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)
+
+# SCAN
+# Every chain of the routed netlist is flushed in four-state simulation
+SCAN_NETLIST ?= $(FLOW_RESULTS)/7_final.v
+
+$(FLOW_RESULTS)/7_final.v: $(FLOW_RESULTS)/7_final.odb
+
+scan-sim: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out build/scan \
+	  --chain-report $(FLOW_RESULTS)/reports/scan_chains.txt
+
+# The run must fail on a copy with two links swapped between chains and on one with a flop out of shift
+scan-sim-test: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out build/scan/swap --break swap
+	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out build/scan/enable --break enable
