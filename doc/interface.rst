@@ -208,6 +208,6 @@ first ``clk`` edge at which ``rst_n`` is sampled low and rises two ``clk``
 edges after the first edge at which ``rst_n`` is sampled high again, so an
 ``axi_clk`` edge sees it even when ``rst_n`` was low for a single ``clk``
 edge. An access is outstanding from the edge that accepts its last channel
-(AW and W, or AR) until its response handshake. Every access that is
+(AW and W, or AR) until its response is offered. Every access that is
 outstanding while the indication is low ends with SLVERR, and so does every
 access accepted while it is low.
