@@ -79,3 +79,9 @@ max = 576
 [[goal]]
 figure = "bench_latency_cycles"
 max = 600
+
+# Outline fixed at RTL freeze: core 201.312 x 154.980 um (46% utilization of the
+# frozen netlist, 1.3:1) with a 2.16 um margin, die 205.632 x 159.300 um
+[[goal]]
+figure = "die_area_um2"
+max = 32757.2
