@@ -155,9 +155,9 @@ clean:
 
 # SCAN
 # Every chain of the routed netlist is flushed in four-state simulation
-SCAN_NETLIST ?= $(FLOW_RESULTS)/7_final.v
+SCAN_NETLIST ?= $(FLOW_RESULTS)/8_final.v
 
-$(FLOW_RESULTS)/7_final.v: $(FLOW_RESULTS)/7_final.odb
+$(FLOW_RESULTS)/8_final.v: $(FLOW_RESULTS)/8_final.odb
 
 scan-sim: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out build/scan \

@@ -36,7 +36,7 @@ flow_inputs_4_cts = $(FLOW_RESULTS)/3_detail.odb $(flow_common) $(FLOW_DIR)/lib/
 flow_inputs_5_groute = $(FLOW_RESULTS)/4_cts.odb $(flow_common) $(FLOW_DIR)/lib/groute.tcl $(FLOW_DIR)/lib/clocks.tcl \
   $(flow_design_dir)/clock.tcl
 flow_inputs_6_route = $(FLOW_RESULTS)/5_groute.odb $(flow_common) $(FLOW_DIR)/lib/route.tcl
-flow_inputs_7_final = $(FLOW_RESULTS)/6_route.odb $(flow_common) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
+flow_inputs_8_final = $(FLOW_RESULTS)/6_route.odb $(flow_common) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
 
 flow_script_1_floorplan = floorplan
 flow_script_2_place = place
@@ -44,9 +44,9 @@ flow_script_3_detail = detail
 flow_script_4_cts = cts
 flow_script_5_groute = groute
 flow_script_6_route = route
-flow_script_7_final = finish
+flow_script_8_final = finish
 
-flow_stages = 1_floorplan 2_place 3_detail 4_cts 5_groute 6_route 7_final
+flow_stages = 1_floorplan 2_place 3_detail 4_cts 5_groute 6_route 8_final
 
 # STAMPS
 # A stamp holds the hashes of its stage's inputs and is rewritten only when they
@@ -65,7 +65,7 @@ $(FLOW_RESULTS)/3_detail.stamp: $(FLOW_RESULTS)/2_place.odb
 $(FLOW_RESULTS)/4_cts.stamp: $(FLOW_RESULTS)/3_detail.odb
 $(FLOW_RESULTS)/5_groute.stamp: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/6_route.stamp: $(FLOW_RESULTS)/5_groute.odb $(FLOW_RESULTS)/5_groute.overflow
-$(FLOW_RESULTS)/7_final.stamp: $(FLOW_RESULTS)/6_route.odb
+$(FLOW_RESULTS)/8_final.stamp: $(FLOW_RESULTS)/6_route.odb
 
 # STAGES
 $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.odb: $(FLOW_RESULTS)/%.stamp
@@ -77,15 +77,15 @@ $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.
 # The stage writes these beside its database. The empty recipe makes make look at
 # their dates again, or the GDS is streamed from the old DEF on the first call.
 $(FLOW_RESULTS)/3_detail.def: $(FLOW_RESULTS)/3_detail.odb ;
-$(FLOW_RESULTS)/7_final.def: $(FLOW_RESULTS)/7_final.odb ;
+$(FLOW_RESULTS)/8_final.def: $(FLOW_RESULTS)/8_final.odb ;
 
 # Detailed routing starts only from a global route without overflow
 $(FLOW_RESULTS)/5_groute.overflow: $(FLOW_RESULTS)/5_groute.odb $(FLOW_DIR)/check_overflow.py
 	$(PYTHON) $(FLOW_DIR)/check_overflow.py $(FLOW_RESULTS)/logs/5_groute.log
 	@touch $@
 
-$(FLOW_RESULTS)/7_final.gds: $(FLOW_RESULTS)/7_final.def $(FLOW_DIR)/stream_gds.py
-	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream_gds.py $(FLOW_RESULTS)/7_final.def $@ \
+$(FLOW_RESULTS)/8_final.gds: $(FLOW_RESULTS)/8_final.def $(FLOW_DIR)/stream_gds.py
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/stream_gds.py $(FLOW_RESULTS)/8_final.def $@ \
 	  --tech $(flow_platform)/KLayout/asap7.lyt $(addprefix --lef ,$(flow_lefs)) \
 	  $(addprefix --cells ,$(flow_cell_gds)) > $(FLOW_RESULTS)/logs/gds.log 2>&1 \
 	  || (tail -n 20 $(FLOW_RESULTS)/logs/gds.log; exit 1)
@@ -98,8 +98,8 @@ flow-floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_detail.odb
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-route: $(FLOW_RESULTS)/6_route.odb
-flow-final: $(FLOW_RESULTS)/7_final.odb
-flow-gds: $(FLOW_RESULTS)/7_final.gds
+flow-final: $(FLOW_RESULTS)/8_final.odb
+flow-gds: $(FLOW_RESULTS)/8_final.gds
 
 flow_check_args = --setup $(flow_design_dir)/setup.tcl --lef-dir $(flow_platform)/lef --netlist $(FLOW_NETLIST)
 
@@ -111,8 +111,8 @@ flow-check: $(FLOW_RESULTS)/3_detail.def
 flow-check-test: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
 
-flow-picture: $(FLOW_RESULTS)/7_final.def
-	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_RESULTS)/7_final.def doc/images/placement.png \
+flow-picture: $(FLOW_RESULTS)/8_final.def
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(FLOW_RESULTS)/8_final.def doc/images/placement.png \
 	  $(addprefix --lef ,$(flow_lefs))
 
 flow-outline: $(FLOW_NETLIST)

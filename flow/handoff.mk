@@ -6,25 +6,25 @@ HANDOFF_CLOCKS  ?= clk axi_clk
 
 handoff_name = $(HANDOFF_DIR)/$(FLOW_DESIGN)
 handoff_files = $(addprefix $(handoff_name),.gds .lef _ss.lib _ff.lib .v .spef .func.sdc .shift.sdc)
-handoff_inputs = $(FLOW_RESULTS)/7_final.odb $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/common.tcl \
+handoff_inputs = $(FLOW_RESULTS)/8_final.odb $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/common.tcl \
   $(flow_design_dir)/setup.tcl
 handoff_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(FLOW_RESULTS) \
   FLOW_SDC=$(HANDOFF_DIR)/views.sdc FLOW_THREADS=$(HANDOFF_THREADS)
 
 # The final stage writes these beside its database
-$(FLOW_RESULTS)/7_final.v $(FLOW_RESULTS)/7_final.spef: $(FLOW_RESULTS)/7_final.odb ;
+$(FLOW_RESULTS)/8_final.v $(FLOW_RESULTS)/8_final.spef: $(FLOW_RESULTS)/8_final.odb ;
 
 # COPIES
-$(handoff_name).gds: $(FLOW_RESULTS)/7_final.gds
+$(handoff_name).gds: $(FLOW_RESULTS)/8_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(handoff_name).v: $(FLOW_RESULTS)/7_final.v
+$(handoff_name).v: $(FLOW_RESULTS)/8_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # One extraction serves both corners, as in the final stage's own timing
-$(handoff_name).spef: $(FLOW_RESULTS)/7_final.spef
+$(handoff_name).spef: $(FLOW_RESULTS)/8_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -47,7 +47,7 @@ $(handoff_name).lef: $(handoff_inputs)
 	  || (tail -n 20 $(HANDOFF_DIR)/logs/lef.log; rm -f $@; exit 1)
 
 # One session for each corner
-$(handoff_name)_%.lib: $(handoff_inputs) $(FLOW_RESULTS)/7_final.spef $(HANDOFF_DIR)/views.sdc
+$(handoff_name)_%.lib: $(handoff_inputs) $(FLOW_RESULTS)/8_final.spef $(HANDOFF_DIR)/views.sdc
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "hand-off view $*"
 	@HANDOFF_VIEW=$* HANDOFF_OUTPUT=$@ $(handoff_env) $(PNR) $(FLOW_DIR)/lib/handoff.tcl > $(HANDOFF_DIR)/logs/$*.log 2>&1 \

@@ -480,7 +480,7 @@ def measure(chain, bit, pattern, observed):
 
 def main():
     parser = argparse.ArgumentParser(description="Flush every scan chain of a netlist in four-state simulation.")
-    parser.add_argument("--netlist", default="build/flow/7_final.v")
+    parser.add_argument("--netlist", default="build/flow/8_final.v")
     parser.add_argument("--out", default="build/scan", help="work folder")
     parser.add_argument("--simulator", default="tools/scan_sim.sh",
                         help="command that runs FILE_LIST TOP LOG in the work folder")

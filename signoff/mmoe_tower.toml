@@ -4,8 +4,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/mmoe_tower.v"
-def = "build/flow/7_final.def"
-gds = "build/flow/7_final.gds"
+def = "build/flow/8_final.def"
+gds = "build/flow/8_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

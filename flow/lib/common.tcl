@@ -60,7 +60,7 @@ proc free_scan_enable {} {
 # Databases from the clock tree on are timed with propagated clocks
 proc load_stage {name} {
   global results
-  set after_tree [expr {$name in {4_cts 5_groute 6_route 7_final}}]
+  set after_tree [expr {$name in {4_cts 5_groute 6_route 7_eco 8_final}}]
   load_libraries
   read_db $results/$name.odb
   if {$after_tree} {

@@ -56,7 +56,7 @@ if {$view eq "lef"} {
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  read_db $results/7_final.odb
+  read_db $results/8_final.odb
   write_abstract_lef -bloat_occupied_layers $output.full
 
   set file [open $output.full]
@@ -100,8 +100,8 @@ if {$view eq "lef"} {
 # also carry the checks of the scan ports.
 if {$view in $corners} {
   set corners [list $view]
-  load_stage 7_final
-  read_spef $results/7_final.spef
+  load_stage 8_final
+  read_spef $results/8_final.spef
   report_worst_slack -max
   report_worst_slack -min
   write_timing_model -library_name ${design}_$view -cell_name $design $output
