@@ -384,16 +384,18 @@ the gate memory, 2 mW for each register file), about 83 mW or 119 mA.
   M4 supply pins and carry most of the drop.
 * M8 straps 0.8 um wide every 10.8 um, joined to M5 by via arrays at most
   three cuts long, which keeps M6 tracks free for routing over the macros.
-* M9 straps 1.6 um wide every 21.6 um carry the block's supply pins. M8 and
-  M9 carry no signal.
+* M9 straps 1.6 um wide every 10.8 um, VDD first, carry the block's supply
+  pins, so a VDD strap lies over each register file. M8 and M9 carry no
+  signal.
 * Via arrays above M6 use a cut pitch of 0.114 um, because the default arrays
   break the via spacing rules.
 
-The router's grid analysis of the routed layout at an activity of 0.2 (164 mW
-at SS) gave 35 mV at the register files and 28 mV in the logic with this
-grid, which scales to about 16 mV (2.3%) and 13 mV (1.8%) at 119 mA. The
-figure that counts is sign-off's drop on the workload's power, given in the
-README.
+The router's grid analysis of run layout-06 (M9 straps every 21.6 um), at an
+activity of 0.2 (164 mW at SS), gave 35 mV at the register files and 28 mV in
+the logic, which scales to about 16 mV (2.3%) and 13 mV (1.8%) at 119 mA.
+Sign-off's drop on the workload's power was 3.68% at the register files with
+that pitch (run signoff-01) and 2.57% with the M9 pitch halved to 10.8 um
+(run signoff-02). The final figure is given in the README.
 
 Clock trees
 ~~~~~~~~~~~

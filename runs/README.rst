@@ -107,3 +107,19 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8098.4
+   * - signoff-01, first whole sign-off, M9 straps every 21.6 um (signoff_first)
+     - sign-off FAIL
+     - 9.5
+     - 0.0
+     - 7.9
+     - 0
+     - 0
+     - -
+   * - signoff-02, M9 straps every 10.8 um, allow and retimed entries (signoff_first)
+     - sign-off PASS
+     - 11.4
+     - 0.0
+     - 7.3
+     - 0
+     - 0
+     - 8022.0
