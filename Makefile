@@ -156,14 +156,17 @@ clean:
 # SCAN
 # Every chain of the routed netlist is flushed in four-state simulation
 SCAN_NETLIST ?= $(FLOW_RESULTS)/8_final.v
+SCAN_SIM_DIR ?= build/scan
 
 $(FLOW_RESULTS)/8_final.v: $(FLOW_RESULTS)/8_final.odb
 
 scan-sim: $(SCAN_NETLIST)
-	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out build/scan \
+	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR) \
 	  --chain-report $(FLOW_RESULTS)/reports/scan_chains.txt
 
-# The run must fail on a copy with two links swapped between chains and on one with a flop out of shift
+# The run must fail on a copy with two links swapped between chains, on one with a flop out of
+# shift and on one whose lockup latch is bypassed
 scan-sim-test: $(SCAN_NETLIST)
-	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out build/scan/swap --break swap
-	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out build/scan/enable --break enable
+	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/swap --break swap
+	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/enable --break enable
+	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/lockup --break lockup

@@ -76,11 +76,32 @@ Physical
 Test
 ----
 
-The block has 16 scan chains. Chains 0 to 14 are on ``clk`` with 534 or 535
-flops each, and chain 15 holds the 161 flops of the ``axi_clk`` domain.
-Every chain inverts at each flop, so a pattern emerges inverted after an odd
-chain length. ``scan_en`` is 1 in shift and 0 in functional mode, and it
-also opens every clock gate in shift.
+The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. In
+run scan-01 they hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clocks
+   * - 0
+     - 510
+     - ``clk``
+   * - 1 to 5, 7 to 15
+     - 511
+     - ``clk``
+   * - 6
+     - 511
+     - 161 on ``axi_clk``, then 350 on ``clk``
+
+``scan_en`` is 1 in shift and 0 in functional mode, and it also opens every
+clock gate in shift. In shift both clock ports must be driven at 10 ns and in
+phase. Chain 6 passes from ``axi_clk`` to ``clk`` through a lockup latch that
+is open while ``axi_clk`` is low, so skew between the two clocks at the block
+pins is tolerated up to about half a shift period in either direction. The latch
+adds no shift cycle. Every chain inverts at each flop, and the latch does not
+invert, so a pattern emerges inverted after an odd chain length.
 
 Hand-off views
 --------------

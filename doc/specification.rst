@@ -288,9 +288,9 @@ Modes
 ~~~~~
 
 ``func`` holds ``scan_en`` at 0 and runs both clocks. ``shift`` holds
-``scan_en`` at 1, with both clock ports at 10 ns from the tester. The block
-has full scan in 16 chains of nearly equal length. AXI-domain flops form
-chains of their own, so that no chain changes clock domain. Clock gates
+``scan_en`` at 1, with both clock ports at 10 ns and in phase from the
+tester. The block has full scan in 16 chains of nearly equal length. A chain
+may pass from one clock to the other once, through a lockup latch. Clock gates
 (``clock_gate``, an integrated clock gate with its test enable on
 ``scan_en``) sit on each expert group's lanes, each requantizer, the
 reducers, the softmax, the input and output registers and the configuration
@@ -414,8 +414,58 @@ Scan
 
 Flops are swapped for scan flops after the floorplan, and 16 chains are
 stitched by location after the first global placement. The ASAP7 scan flop
-has only an inverted output, so every chain inverts at each flop. The 161
-flops on ``axi_clk`` form one chain of their own, and the remaining flops
-form 15 chains of 534 or 535 flops on ``clk``. The plan's two rules, chains
-of nearly equal length and no chain across the two clocks, cannot both hold
-at this flop count, and we keep the second. ``scan_en`` gets a buffer tree.
+has only an inverted output, so every chain inverts at each flop.
+``scan_en`` gets a buffer tree.
+
+The chains are balanced over both clocks, because the longest chain sets the
+shift time. With 8,175 flops the chains hold 510 or 511 flops, and the target
+check allows the lengths to differ by at most 4 flops. The ``clk`` flops are
+cut into stripes by x, one for each chain, and each chain runs down the west
+half of its stripe and back up the east half. The 161 ``axi_clk`` flops open
+the chain whose stripe lies under their median x. They are taken in
+nearest-neighbor order ending next to the first ``clk`` flop of that chain.
+Run scan-01 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clocks
+     - Flops
+     - Lockup latch
+   * - 0
+     - ``clk``
+     - 510
+     -
+   * - 1 to 5, 7 to 15
+     - ``clk``
+     - 511
+     -
+   * - 6
+     - ``axi_clk`` (161), then ``clk`` (350)
+     - 511
+     - ``scan_lockup_6``
+
+Each change of clock along a chain goes through a lockup latch
+(``DLLx1_ASAP7_75t_R``, transparent while its clock is low). A chain
+changes clock at most once. The stitch inserts the latch between the last
+flop of the launching clock and the first flop of the next one. The latch
+is clocked from the net of the launching flop's clock pin and is placed
+midway between the two flops, to be legalized with the other cells. The
+latch closes at the rising edge of ``axi_clk`` and opens half a period
+later. The first ``clk`` flop therefore receives each bit half a shift
+period after it was launched, and the crossing holds with the two trees
+skewed by nearly half a period in either direction. The latch does not
+invert and adds no shift cycle.
+
+In shift both clocks are 10 ns and in phase, so the path through the latch
+is timed as a synchronous path. In the sign-off timing of run scan-01 the
+latch to the first ``clk`` flop has 4.64 ns of setup slack at SS and
+5.05 ns of hold slack at FF. The last ``axi_clk`` flop to the latch has
+35 ps of hold slack at FF, as an ordinary path within one clock. The latch is
+the only one in the netlist, and the sign-off configuration lists it as an
+allowed latch.
+
+Every chain is flushed in four-state simulation of the routed netlist,
+once with both clocks in phase and once with each clock in turn 1.5 ns late.
+In run scan-01 all 16 chains passed all three flushes.

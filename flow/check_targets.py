@@ -10,6 +10,8 @@ UTILIZATION = (0.44, 0.48)             # (cells + macros) / core
 RATIO = (1.25, 1.35)                   # core width / height
 LEAST_HALO = 2.0                       # um
 CHAINS = 16
+CHAIN_BALANCE = 4                      # flops between the longest and the shortest chain
+LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_(R|L|SL)$")   # transparent while its clock is low
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 PIN_SIDES = [                          # port pattern, edge
     (r"sample_in_", "west"),
@@ -163,15 +165,22 @@ def pins_face(master, orient):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", required=True, help="the design's setup.tcl")
+    parser.add_argument("--setup", help="the design's setup.tcl")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization of the outline")
     parser.add_argument("--density", help="write the placed density by region to this file")
+    parser.add_argument("--scan-only", action="store_true", help="hold the scan chains alone")
     args = parser.parse_args()
 
     failures = Failures()
     masters = read_lefs(args.lef_dir)
     layout = read_def(args.def_file)
+    if args.scan_only:
+        check_chains(layout, masters, failures)
+        report(failures, "scan targets met")
+        return
+    if not args.setup:
+        parser.error("--setup is needed for the floorplan targets")
     setup = read_setup(args.setup)
     components = layout["components"]
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
@@ -281,12 +290,16 @@ def main():
     if args.density:
         write_density(args.density, layout, masters, cells, macro_boxes, core)
 
+    report(failures, "floorplan and scan targets met")
+
+
+def report(failures, passed):
     for item in failures.items[:40]:
         print(f"FAIL: {item}")
     if failures.items:
         print(f"FAIL: {len(failures.items)} target(s) missed")
         sys.exit(1)
-    print("PASS: floorplan and scan targets met")
+    print(f"PASS: {passed}")
 
 
 def check_chains(layout, masters, failures):
@@ -327,8 +340,7 @@ def check_chains(layout, masters, failures):
         return None
 
     flops = {name for name, c in components.items() if "SI" in masters[c["master"]]["pins"]}
-    plain = [name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
-    failures.check(not plain, f"{len(plain)} flops or latches without scan, such as {plain[:3]}")
+    latches = {name for name, c in components.items() if re.match(r"(DHL|DLL)", c["master"])}
 
     # Repair puts buffers and inverter pairs between the flops of a chain, so the
     # walk follows nets through them
@@ -349,10 +361,10 @@ def check_chains(layout, masters, failures):
 
     def scan_loads(net):
         return [inst for current in reachable_nets(net) for inst, pin in loads.get(current, [])
-                if pin == "SI" and inst in flops]
+                if (pin == "SI" and inst in flops) or (pin == "D" and inst in latches)]
 
     lengths = []
-    domains_seen = defaultdict(list)
+    lockups = set()
     visited = set()
     for index in range(CHAINS):
         start = pin_of.get(f"scan_in[{index}]")
@@ -365,27 +377,65 @@ def check_chains(layout, masters, failures):
             nexts = scan_loads(net)
             if len(nexts) != 1:
                 break
-            flop = nexts[0]
-            if flop in visited:
-                failures.check(False, f"chain {index} loops at {flop}")
+            inst = nexts[0]
+            if inst in visited:
+                failures.check(False, f"chain {index} loops at {inst}")
                 break
-            visited.add(flop)
-            chain.append(flop)
-            net = net_of.get((flop, "QN"))
+            visited.add(inst)
+            chain.append(inst)
+            net = net_of.get((inst, "QN" if inst in flops else "Q"))
             if net is None:
                 break
         reached = net is not None and end in reachable_nets(net)
         failures.check(reached, f"chain {index} does not reach scan_out[{index}]")
-        domains = {clock_root(flop) for flop in chain}
-        failures.check(len(domains) == 1 and None not in domains, f"chain {index} spans clocks {domains}")
-        domain = next(iter(domains)) if domains else None
-        domains_seen[domain].append(len(chain))
-        lengths.append(len(chain))
-        print(f"chain {index:2d} {str(domain):8s} {len(chain):6d} flops")
+
+        # CLOCK CROSSINGS
+        # The clock may change once along a chain, through one lockup latch on the
+        # launching flop's clock
+        clocks = []
+        launch = None
+        between = []
+        for inst in chain:
+            if inst in latches:
+                between.append(inst)
+                continue
+            clock = clock_root(inst)
+            failures.check(clock is not None, f"chain {index}: flop {inst} has no clock from a port")
+            if launch is None:
+                clocks.append(clock)
+            if launch is None or clock == launch[1]:
+                failures.check(not between, f"chain {index} has a latch before {inst}, where the clock does not change")
+            else:
+                clocks.append(clock)
+                crossing = f"chain {index} crosses from {launch[1]} to {clock} at {inst}"
+                if not between:
+                    failures.check(False, f"{crossing} without a lockup latch")
+                elif failures.check(len(between) == 1, f"{crossing} through {len(between)} latches"):
+                    latch = between[0]
+                    lockups.add(latch)
+                    failures.check(LOCKUP.match(components[latch]["master"]) is not None,
+                                   f"{crossing}: lockup {latch} is a {components[latch]['master']}, "
+                                   f"not a latch transparent while its clock is low")
+                    failures.check(clock_root(latch) == launch[1],
+                                   f"{crossing}: lockup {latch} is clocked by {clock_root(latch)}, "
+                                   f"not by {launch[1]} of the launching flop {launch[0]}")
+            launch = (inst, clock)
+            between = []
+        failures.check(not between, f"chain {index} ends on a latch")
+        failures.check(len(clocks) <= 2, f"chain {index} changes clock {len(clocks) - 1} times")
+        length = len([inst for inst in chain if inst in flops])
+        lengths.append(length)
+        print(f"chain {index:2d} {'>'.join(str(c) for c in clocks):12s} {length:6d} flops"
+              f"{''.join(f'  lockup {latch}' for latch in chain if latch in lockups)}")
+
+    plain = [name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"]) and name not in lockups]
+    failures.check(not plain, f"{len(plain)} flops or latches without scan, such as {plain[:3]}")
     failures.check(len(lengths) == CHAINS, f"{len(lengths)} chains, expected {CHAINS}")
-    failures.check(len(visited) == len(flops), f"{len(flops) - len(visited)} scan flops on no chain")
-    for domain, counts in domains_seen.items():
-        failures.check(max(counts) - min(counts) <= 1, f"chains of {domain} differ in length: {counts}")
+    on_chains = len(visited & flops)
+    failures.check(on_chains == len(flops), f"{len(flops) - on_chains} scan flops on no chain")
+    if lengths:
+        failures.check(max(lengths) - min(lengths) <= CHAIN_BALANCE,
+                       f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {CHAIN_BALANCE} flops")
 
 
 def write_density(path, layout, masters, cells, macro_boxes, core):

@@ -24,6 +24,8 @@ MACRO_FILES = [
 FLAVOR = re.compile(r"_ASAP7_75t_(L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+LATCH = re.compile(r"^D[HL]Lx")
+LOCKUP = re.compile(r"^DLLx")          # transparent while its clock is low
 ANY_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 KEYWORDS = {"input", "output", "inout", "wire", "logic", "reg", "signed", "unsigned", "bit"}
 CLOCK_TO_OUTPUT_NS = 0.02
@@ -186,8 +188,10 @@ class Chain:
     def __init__(self, index):
         self.index = index
         self.flops = []  # scan_in end first
+        self.links = []  # flops and latches, scan_in end first
         self.inverters = 0
         self.clock = "-"
+        self.clocks = []
         self.error = None
         self.result = None
 
@@ -255,6 +259,8 @@ def scan_step(instance, pin):
         return ("A", "inverter")
     if SCAN_FLOP.match(cell) and pin == "QN":
         return ("SI", "flop")
+    if LATCH.match(cell) and pin == "Q":
+        return ("D", "latch")
     return None
 
 
@@ -272,15 +278,46 @@ def check_chain(chain, source, start, drivers, inputs):
         return f"reaches {source} instead of {start}"
     if not chain.flops:
         return "holds no flop"
-    clocks = set()
+
+    # The clock may change once, through one lockup latch on the launching flop's clock
+    def clock_of(instance):
+        try:
+            return trace_back(instance.connections["CLK"][0], drivers, inputs, clock_step)[0]
+        except ChainError as error:
+            raise ChainError(f"clock of {instance.name} {error}")
+
+    launch = None
+    between = []
     try:
-        for flop in chain.flops:
-            clocks.add(trace_back(flop.connections["CLK"][0], drivers, inputs, clock_step)[0])
+        for instance, kind in chain.links:
+            if kind == "latch":
+                between.append(instance)
+                continue
+            clock = clock_of(instance)
+            if launch is None or clock == launch[1]:
+                if between:
+                    return f"has latch {between[0].name} where the clock does not change"
+                if launch is None:
+                    chain.clocks.append(clock)
+            else:
+                chain.clocks.append(clock)
+                crossing = f"crosses from {launch[1]} to {clock} at {instance.name}"
+                if len(between) != 1:
+                    return f"{crossing} through {len(between)} latches, expected one"
+                latch = between[0]
+                if not LOCKUP.match(base_name(latch.cell)):
+                    return f"{crossing} through {latch.cell}, which is not transparent while its clock is low"
+                if clock_of(latch) != launch[1]:
+                    return f"{crossing} through {latch.name} on {clock_of(latch)}, not on {launch[1]}"
+            launch = (instance, clock)
+            between = []
     except ChainError as error:
-        return f"clock of {flop.name} {error}"
-    if len(clocks) != 1:
-        return f"mixes the clocks {', '.join(sorted(clocks))}"
-    chain.clock = clocks.pop()
+        return str(error)
+    if between:
+        return "ends on a latch"
+    chain.clock = ">".join(chain.clocks)
+    if len(chain.clocks) > 2:
+        return f"changes clock {len(chain.clocks) - 1} times"
     return None
 
 
@@ -301,16 +338,17 @@ def trace_chains(netlist, outputs, in_port, out_port):
         except ChainError as error:
             source, steps = None, error.steps
             chain.error = str(error)
-        chain.flops = [instance for instance, kind in reversed(steps) if kind == "flop"]
+        chain.links = [(instance, kind) for instance, kind in reversed(steps) if kind in ("flop", "latch")]
+        chain.flops = [instance for instance, kind in chain.links if kind == "flop"]
         chain.inverters = sum(1 for _, kind in steps if kind == "inverter")
         if chain.error is None:
             chain.error = check_chain(chain, source, start, drivers, inputs)
 
-    # Every flop must sit on exactly one chain
+    # Every flop and latch must sit on exactly one chain
     chained = {}
     for chain in chains:
-        for flop in chain.flops:
-            chained.setdefault(flop.name, []).append(chain.index)
+        for instance, _ in chain.links:
+            chained.setdefault(instance.name, []).append(chain.index)
     flops = [name for name, instance in netlist.instances.items() if ANY_FLOP.match(base_name(instance.cell))]
     orphans = [name for name in flops if name not in chained]
     shared = [name for name, owners in chained.items() if len(owners) > 1]
@@ -341,7 +379,10 @@ def break_netlist(netlist, chains, mode, path):
     traced = [chain for chain in chains if chain.error is None and chain.length > 8]
     if len(traced) < 2:
         raise ChainError("too few traced chains to break")
-    first, second = traced[1], traced[2 % len(traced)]
+    # The fault goes on a chain with a lockup latch where there is one
+    crossing = [chain for chain in traced if len(chain.clocks) > 1]
+    first = crossing[0] if crossing else traced[1]
+    second = next(chain for chain in traced[1:] if chain is not first)
     statements = list(netlist.statements)
     flop = first.flops[first.length // 2]
     if mode == "cut":
@@ -355,6 +396,13 @@ def break_netlist(netlist, chains, mode, path):
         expected = {first.index, second.index}
     elif mode == "enable":
         statements[flop.index] = replace_pin(statements[flop.index], "SE", "1'b0")
+        expected = {first.index}
+    elif mode == "lockup":
+        position = next((n for n, (_, kind) in enumerate(first.links) if kind == "latch"), None)
+        if position is None:
+            raise ChainError("no lockup latch to bypass")
+        latch, capture = first.links[position][0], first.links[position + 1][0]
+        statements[capture.index] = replace_pin(statements[capture.index], "SI", escaped(latch.connections["D"][0]))
         expected = {first.index}
     else:
         raise ChainError(f"unknown fault {mode}")
@@ -400,46 +448,57 @@ def simulation_netlist(netlist, path):
                  header="// Simulation copy written by scripts/scan_sim.py\n`timescale 1ns/1ps\n")
 
 
-def write_bench(path, netlist, chains, cycles, in_port, out_port, enable_port, period):
-    clocks = sorted({chain.clock for chain in chains if chain.error is None})
+def write_bench(path, netlist, clocks, offsets, cycles, in_port, out_port, enable_port, period, name):
     width = len(netlist.port_bits(in_port))
     lines = ["// Scan shift bench written by scripts/scan_sim.py", "`timescale 1ns/1ps",
              "module scan_tb;"]
-    for name, (direction, msb, lsb) in netlist.ports.items():
+    for port, (direction, msb, lsb) in netlist.ports.items():
         vector = "" if msb is None else f" [{msb}:{lsb}]"
-        lines.append(f"  logic{vector} {escaped(name)};")
+        lines.append(f"  logic{vector} {escaped(port)};")
     lines += [f"  logic [{width - 1}:0] pattern [{cycles}];", "  integer cycle, out;", ""]
-    connections = ",\n    ".join(f".{name}({escaped(name)})" for name in netlist.ports)
+    connections = ",\n    ".join(f".{port}({escaped(port)})" for port in netlist.ports)
     lines += [f"  {netlist.module} dut (\n    {connections});", ""]
 
+    # CLOCKS
+    # Each clock port rises at mid-cycle, moved by its own offset
     half = period / 2
-    lines.append("  initial begin")
-    for name, (direction, msb, lsb) in netlist.ports.items():
-        if direction == "input" and name not in clocks:
-            lines.append(f"    {escaped(name)} = '0;")
-    lines.append(f"    {enable_port} = 1'b1;")
     for clock in clocks:
-        lines.append(f"    {clock} = 1'b0;")
+        lines += ["  initial begin", f"    {clock} = 1'b0;", f"    #{half + offsets.get(clock, 0.0)};",
+                  "    forever begin", f"      {clock} = 1'b1;", f"      #{half};", f"      {clock} = 1'b0;",
+                  f"      #{half};", "    end", "  end", ""]
+
+    # SHIFT
+    lines.append("  initial begin")
+    for port, (direction, msb, lsb) in netlist.ports.items():
+        if direction == "input" and port not in clocks:
+            lines.append(f"    {escaped(port)} = '0;")
     lines += [
+        f"    {enable_port} = 1'b1;",
         '    $readmemb("pattern.mem", pattern);',
-        '    out = $fopen("scan_out.txt", "w");',
+        f'    out = $fopen("scan_out_{name}.txt", "w");',
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         "      #2;",
         f'      $fdisplay(out, "%b", {out_port});',
         f"      {in_port} = pattern[cycle];",
-        f"      #{half - 2};",
+        f"      #{period - 2};",
+        "    end",
+        "    $fclose(out);",
+        '    $display("SCAN BENCH END");',
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+        "",
     ]
-    lines += [f"      {clock} = 1'b1;" for clock in clocks]
-    lines.append(f"      #{half};")
-    lines += [f"      {clock} = 1'b0;" for clock in clocks]
-    lines += ["    end", "    $fclose(out);", '    $display("SCAN BENCH END");', "    $finish;",
-              "  end", "", "endmodule", ""]
     pathlib.Path(path).write_text("\n".join(lines))
 
 
-def judge(chains, pattern, observed):
+def judge(chains, pattern, observed, run):
+    """Gives each chain its first failure over the runs, or a pass."""
     width = len(pattern[0])
     for chain in chains:
+        if chain.result not in (None, "pass"):
+            continue
         if chain.error is not None:
             chain.result = f"FAIL: {chain.error}"
             continue
@@ -458,7 +517,7 @@ def judge(chains, pattern, observed):
                 continue
             first = cycle if first is None else first
         if unknown or mismatches:
-            chain.result = (f"FAIL: {mismatches} wrong and {unknown} unknown bits from cycle {first}"
+            chain.result = (f"FAIL with {run}: {mismatches} wrong and {unknown} unknown bits from cycle {first}"
                             f"{measure(chain, bit, pattern, observed)}")
         else:
             chain.result = "pass"
@@ -488,11 +547,15 @@ def main():
     parser.add_argument("--macros", nargs="+", default=MACRO_FILES, help="models of the memories")
     parser.add_argument("--chain-report", help="the layout flow's chain list, to compare lengths and clocks")
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
+    parser.add_argument("--skew", type=float, default=1.5,
+                        help="ns by which each clock in turn is made late, to try the lockup latches")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds for the simulation")
-    parser.add_argument("--break", dest="fault", choices=("cut", "swap", "enable"),
+    parser.add_argument("--break", dest="fault", choices=("cut", "swap", "enable", "lockup"),
                         help="run on a copy with this chain fault, and pass only if exactly its chains fail")
     args = parser.parse_args()
+    if not 0 <= args.skew < args.period / 2 - 2:
+        parser.error("the skew must leave 2 ns between a clock edge and the bench's own steps")
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -519,18 +582,18 @@ def main():
     except ChainError as error:
         print(f"SCAN SIM FAIL: {error}")
         return 1
-    print(f"Traced {len(chains)} chains over {flop_count} flops in {time.monotonic() - start:.1f} s")
+    print(f"Traced {len(chains)} chains over {flop_count} flops and latches in {time.monotonic() - start:.1f} s")
 
     problems = []
     if orphans:
-        problems.append(f"{len(orphans)} flops on no chain, such as {orphans[0]}")
+        problems.append(f"{len(orphans)} flops or latches on no chain, such as {orphans[0]}")
     if shared:
-        problems.append(f"{len(shared)} flops on two chains, such as {shared[0]}")
+        problems.append(f"{len(shared)} flops or latches on two chains, such as {shared[0]}")
     if args.chain_report:
         listed = {}
         for line in pathlib.Path(args.chain_report).read_text().splitlines():
             words = line.split()
-            if len(words) == 3:
+            if len(words) >= 3:
                 listed[int(words[0])] = (words[1], int(words[2]))
         for chain in chains:
             clock, length = listed.get(chain.index, ("no clock", 0))
@@ -546,39 +609,49 @@ def main():
     pattern = ["".join(generator.choice("01") for _ in range(width)) for _ in range(cycles)]
     (out / "pattern.mem").write_text("\n".join(pattern) + "\n")
     simulation_netlist(netlist, out / "netlist.v")
-    write_bench(out / "scan_tb.sv", netlist, chains, cycles, "scan_in", "scan_out", "scan_en", args.period)
-    files = [out / "netlist.v", *model_files, out / "scan_tb.sv"]
-    (out / "scan_sim.f").write_text("".join(f"{path.resolve()}\n" for path in files))
-    (out / "scan_out.txt").unlink(missing_ok=True)
 
-    start = time.monotonic()
-    command = [str(pathlib.Path(args.simulator).resolve()), "scan_sim.f", "scan_tb", "scan_sim.log"]
-    try:
-        result = subprocess.run(command, cwd=out, timeout=args.timeout)
-        verdict = None if result.returncode == 0 else f"the simulator exited with {result.returncode}"
-    except subprocess.TimeoutExpired:
-        verdict = f"the simulation did not end within {args.timeout:.0f} s"
-    except OSError as error:
-        verdict = f"the simulator did not start: {error}"
-    seconds = time.monotonic() - start
-    observed = []
-    if (out / "scan_out.txt").exists():
-        observed = (out / "scan_out.txt").read_text().split()
-    if verdict is None and (len(observed) != cycles or any(len(line) != width for line in observed)):
-        verdict = f"{len(observed)} of {cycles} cycles were recorded"
-    print(f"Simulated {cycles} shift cycles at {args.period:g} ns in {seconds:.0f} s, log in {out / 'scan_sim.log'}")
-    if verdict is not None:
-        problems.append(verdict)
-        for chain in chains:
-            chain.result = f"FAIL: {chain.error}" if chain.error else "FAIL: not simulated"
-    else:
-        judge(chains, pattern, observed)
+    # One run with the clocks in phase, then one with each clock late in turn
+    clocks = sorted({clock for chain in traced for clock in chain.clocks})
+    runs = [("clocks in phase", {})]
+    if len(clocks) > 1 and args.skew > 0:
+        runs += [(f"{clock} {args.skew:g} ns late", {clock: args.skew}) for clock in clocks]
+    for run, offsets in runs:
+        name = re.sub(r"\W+", "_", run)
+        write_bench(out / f"scan_tb_{name}.sv", netlist, clocks, offsets, cycles, "scan_in", "scan_out", "scan_en",
+                    args.period, name)
+        files = [out / "netlist.v", *model_files, out / f"scan_tb_{name}.sv"]
+        (out / f"scan_sim_{name}.f").write_text("".join(f"{path.resolve()}\n" for path in files))
+        (out / f"scan_out_{name}.txt").unlink(missing_ok=True)
+
+        start = time.monotonic()
+        command = [str(pathlib.Path(args.simulator).resolve()), f"scan_sim_{name}.f", "scan_tb", f"scan_sim_{name}.log"]
+        try:
+            result = subprocess.run(command, cwd=out, timeout=args.timeout)
+            verdict = None if result.returncode == 0 else f"the simulator exited with {result.returncode}"
+        except subprocess.TimeoutExpired:
+            verdict = f"the simulation did not end within {args.timeout:.0f} s"
+        except OSError as error:
+            verdict = f"the simulator did not start: {error}"
+        seconds = time.monotonic() - start
+        observed = []
+        if (out / f"scan_out_{name}.txt").exists():
+            observed = (out / f"scan_out_{name}.txt").read_text().split()
+        if verdict is None and (len(observed) != cycles or any(len(line) != width for line in observed)):
+            verdict = f"{len(observed)} of {cycles} cycles were recorded"
+        print(f"Simulated {cycles} shift cycles at {args.period:g} ns with {run} in {seconds:.0f} s, "
+              f"log in {out / f'scan_sim_{name}.log'}")
+        if verdict is not None:
+            problems.append(f"{run}: {verdict}")
+            for chain in chains:
+                chain.result = f"FAIL: {chain.error}" if chain.error else f"FAIL: not simulated with {run}"
+            break
+        judge(chains, pattern, observed, run)
 
     # REPORT
-    print(f"{'chain':>5}  {'clock':<8} {'flops':>5} {'inverters':>9}  {'polarity':<13}  result")
+    print(f"{'chain':>5}  {'clock':<12} {'flops':>5} {'inverters':>9}  {'polarity':<13}  result")
     for chain in chains:
         polarity = "-" if chain.clock == "-" else "inverting" if chain.inverting else "non-inverting"
-        print(f"{chain.index:>5}  {chain.clock:<8} {chain.length:>5} {chain.inverters:>9}  {polarity:<13}  "
+        print(f"{chain.index:>5}  {chain.clock:<12} {chain.length:>5} {chain.inverters:>9}  {polarity:<13}  "
               f"{chain.result}")
     for problem in problems:
         print(f"FAIL: {problem}")

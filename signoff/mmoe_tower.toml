@@ -47,3 +47,8 @@ reason = "the interface ignores address bits 1 and 0 and both protection fields"
 [[retimed]]
 registers = ["u_weight_store.position*"]
 reason = "synthesis merges the eight groups' copies of the lane byte position, which are equal from reset on, and at four lanes their low bits are constant"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from axi_clk to clk, open while axi_clk is low, so the crossing stands the skew between the two trees in shift"
