@@ -5,6 +5,7 @@ FLOW_DESIGN    ?= mmoe_tower
 FLOW_RESULTS   ?= build/flow
 FLOW_NETLIST   ?= build/synth/mmoe_tower.v
 FLOW_SDC       ?= constraints/mmoe_tower.func.sdc
+FLOW_MODE_SDC  ?= constraints/mmoe_tower.func.sdc constraints/mmoe_tower.shift.sdc
 FLOW_THREADS   ?= 8
 FLOW_HOOK_DIR  ?=
 PNR            ?= openroad -exit -no_init
@@ -13,8 +14,8 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 flow_design_dir := $(FLOW_DIR)/$(FLOW_DESIGN)
 flow_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(FLOW_RESULTS) \
-  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_HOOK_DIR=$(FLOW_HOOK_DIR)
+  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_MODE_SDC="$(FLOW_MODE_SDC)" \
+  FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOK_DIR=$(FLOW_HOOK_DIR)
 flow_hooks = $(if $(FLOW_HOOK_DIR),$(wildcard $(FLOW_HOOK_DIR)/*.tcl))
 flow_common = $(FLOW_DIR)/lib/common.tcl $(flow_design_dir)/setup.tcl $(FLOW_SDC) $(flow_hooks)
 
@@ -36,7 +37,9 @@ flow_inputs_4_cts = $(FLOW_RESULTS)/3_detail.odb $(flow_common) $(FLOW_DIR)/lib/
 flow_inputs_5_groute = $(FLOW_RESULTS)/4_cts.odb $(flow_common) $(FLOW_DIR)/lib/groute.tcl $(FLOW_DIR)/lib/clocks.tcl \
   $(flow_design_dir)/clock.tcl
 flow_inputs_6_route = $(FLOW_RESULTS)/5_groute.odb $(flow_common) $(FLOW_DIR)/lib/route.tcl
-flow_inputs_8_final = $(FLOW_RESULTS)/6_route.odb $(flow_common) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
+flow_inputs_7_eco = $(FLOW_RESULTS)/6_route.odb $(flow_common) $(FLOW_MODE_SDC) $(FLOW_DIR)/lib/eco.tcl \
+  $(flow_design_dir)/eco.tcl
+flow_inputs_8_final = $(FLOW_RESULTS)/7_eco.odb $(flow_common) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
 
 flow_script_1_floorplan = floorplan
 flow_script_2_place = place
@@ -44,9 +47,10 @@ flow_script_3_detail = detail
 flow_script_4_cts = cts
 flow_script_5_groute = groute
 flow_script_6_route = route
+flow_script_7_eco = eco
 flow_script_8_final = finish
 
-flow_stages = 1_floorplan 2_place 3_detail 4_cts 5_groute 6_route 8_final
+flow_stages = 1_floorplan 2_place 3_detail 4_cts 5_groute 6_route 7_eco 8_final
 
 # STAMPS
 # A stamp holds the hashes of its stage's inputs and is rewritten only when they
@@ -65,7 +69,8 @@ $(FLOW_RESULTS)/3_detail.stamp: $(FLOW_RESULTS)/2_place.odb
 $(FLOW_RESULTS)/4_cts.stamp: $(FLOW_RESULTS)/3_detail.odb
 $(FLOW_RESULTS)/5_groute.stamp: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/6_route.stamp: $(FLOW_RESULTS)/5_groute.odb $(FLOW_RESULTS)/5_groute.overflow
-$(FLOW_RESULTS)/8_final.stamp: $(FLOW_RESULTS)/6_route.odb
+$(FLOW_RESULTS)/7_eco.stamp: $(FLOW_RESULTS)/6_route.odb
+$(FLOW_RESULTS)/8_final.stamp: $(FLOW_RESULTS)/7_eco.odb
 
 # STAGES
 $(foreach stage,$(flow_stages),$(FLOW_RESULTS)/$(stage).odb): $(FLOW_RESULTS)/%.odb: $(FLOW_RESULTS)/%.stamp
@@ -91,13 +96,14 @@ $(FLOW_RESULTS)/8_final.gds: $(FLOW_RESULTS)/8_final.def $(FLOW_DIR)/stream_gds.
 	  || (tail -n 20 $(FLOW_RESULTS)/logs/gds.log; exit 1)
 
 # TARGETS
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-gds flow-check flow-check-test \
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-gds flow-check flow-check-test \
   flow-picture flow-outline flow-clean
 
 flow-floorplan: $(FLOW_RESULTS)/1_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_detail.odb
 flow-cts: $(FLOW_RESULTS)/4_cts.odb
 flow-route: $(FLOW_RESULTS)/6_route.odb
+flow-eco: $(FLOW_RESULTS)/7_eco.odb
 flow-final: $(FLOW_RESULTS)/8_final.odb
 flow-gds: $(FLOW_RESULTS)/8_final.gds
 
@@ -107,7 +113,8 @@ flow-check: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/check_targets.py --def $(FLOW_RESULTS)/3_detail.def $(flow_check_args) \
 	  --density $(FLOW_RESULTS)/reports/3_detail.density.csv
 
-# The check must catch a pin moved to the south edge, a turned macro, a cut chain and a plain flop
+# The check must catch a pin moved to the south edge, a turned macro, a cut chain, a plain flop,
+# unbalanced chains and a clock crossing without a lockup latch
 flow-check-test: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
 

@@ -123,3 +123,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8022.0
+   * - layout-08, post-route ECO stage, 7 hold buffers (layout_eco)
+     - GDS
+     - 4.4
+     - 0.0
+     - 10.1
+     - 0
+     - 0
+     - 7937.9

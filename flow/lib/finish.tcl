@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 6_route
+load_stage 7_eco
 
 # FILL
 filler_placement $fill_cells
