@@ -131,3 +131,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 7937.9
+   * - scan-01, 16 chains of 510 or 511 flops, one lockup latch (specification, Scan)
+     - GDS
+     - 4.4
+     - 0.0
+     - 10.1
+     - 0
+     - 0
+     - 7937.9
