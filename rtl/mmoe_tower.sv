@@ -453,7 +453,16 @@ module mmoe_tower #(
   // ASSERTIONS
   // The running sample's words must be in the sample buffer before they are
   // read, and the gates must be complete before pass results are combined.
+  // The checks wait until the registered reset has been low once, because
+  // every register may start at 1. The two-state flag starts at 0 and has
+  // no load, and synthesis removes it.
+  bit reset_seen;
   logic gates_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n)
+      reset_seen <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q_n)
@@ -465,7 +474,7 @@ module mmoe_tower #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q_n) begin
+    if (rst_q_n && reset_seen) begin
       assert (!(sample_buffer_read && filling && sample_buffer_read_address[6:3] == fill_slot));
       assert (!(sample_buffer_read && sample_buffer_write
                 && sample_buffer_read_address[6:3] == sample_buffer_write_address[6:3]

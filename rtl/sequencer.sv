@@ -176,8 +176,18 @@ module sequencer #(
   end
 
   // ASSERTIONS
+  // The checks wait until the registered reset has been low once, because
+  // every register may start at 1. The two-state flag starts at 0 and has
+  // no load, and synthesis removes it.
+  bit reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_q_n) begin
+    if (!rst_q_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q_n && reset_seen) begin
       assert (!(sample_start && hold));
       assert (!(sample_start && !output_slot_free));
     end
