@@ -48,12 +48,16 @@ module mmoe_tower_lanes_tb #(
     .scan_out        (bus.scan_out)
   );
 
-  tower_port_checker u_port_checker (
+  tower_port_checker #(
+    .LANES_PER_GROUP (LANES),
+    .SCHEDULE_CHECKS (1'b1)
+  ) u_port_checker (
     .clk             (bus.clk),
     .axi_clk         (bus.axi_clk),
     .sample_clk      (bus.sample_clk),
     .rst_n           (bus.rst_n),
     .s_axi_aresetn   (bus.s_axi_aresetn),
+    .sample_in_first (bus.sample_in_first),
     .sample_in_valid (bus.sample_in_valid),
     .sample_in_ready (bus.sample_in_ready),
     .task_out_data   (bus.task_out_data),
@@ -62,7 +66,10 @@ module mmoe_tower_lanes_tb #(
     .task_out_ready  (bus.task_out_ready),
     .s_axi_awvalid   (bus.s_axi_awvalid),
     .s_axi_awready   (bus.s_axi_awready),
+    .s_axi_awaddr    (bus.s_axi_awaddr),
     .s_axi_wvalid    (bus.s_axi_wvalid),
+    .s_axi_wdata     (bus.s_axi_wdata),
+    .s_axi_wstrb     (bus.s_axi_wstrb),
     .s_axi_wready    (bus.s_axi_wready),
     .s_axi_bresp     (bus.s_axi_bresp),
     .s_axi_bvalid    (bus.s_axi_bvalid),

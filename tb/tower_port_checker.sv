@@ -1,19 +1,28 @@
 `timescale 1ns/1ps
 
-module tower_port_checker (
+module tower_port_checker
+  import mmoe_ref_pkg::*;
+#(
+  parameter int LANES_PER_GROUP = 4,
+  parameter bit SCHEDULE_CHECKS = 1'b0   // needs sample_in_first and the AXI write payload
+) (
   input  logic         clk,
   input  logic         axi_clk,
   input  logic         sample_clk,
   input  logic         rst_n,
   input  logic         s_axi_aresetn,
+  input  logic         sample_in_first,
   input  logic         sample_in_valid,
   input  logic         sample_in_ready,
   input  logic [255:0] task_out_data,
   input  logic [1:0]   task_out_task,
   input  logic         task_out_valid,
   input  logic         task_out_ready,
+  input  logic [15:0]  s_axi_awaddr,
   input  logic         s_axi_awvalid,
   input  logic         s_axi_awready,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
   input  logic         s_axi_wvalid,
   input  logic         s_axi_wready,
   input  logic [1:0]   s_axi_bresp,
@@ -71,8 +80,148 @@ module tower_port_checker (
       output_held = task_out_valid === 1'b1 && task_out_ready !== 1'b1 && !reset_now;
       output_last = {task_out_task, task_out_data};
     end
+    track_samples(reset_now || quiet);
     core_reset_2 = core_reset_1;
     core_reset_1 = reset_now;
+  end
+
+  // SAMPLE SCHEDULE
+
+  // The earliest start of every sample is replayed from the ports. A sample
+  // can start one cycle after its last beat (the latency table counts the
+  // beat's own cycle), one start interval after the sample before it, and
+  // only while HOLD may be clear. The replay without HOLD tells an early beat
+  // that breaks the start interval from one that breaks the hold. From the
+  // start the first beat takes the steps of the latency table, with the
+  // requantizer taking as many cycles in series as the last pass has lanes.
+  localparam int START_INTERVAL = cycles_per_sample(LANES_PER_GROUP);
+  localparam int LAST_PASS_LANES = 32 - LANES_PER_GROUP * ((32 + LANES_PER_GROUP - 1) / LANES_PER_GROUP - 1);
+  localparam int START_DELAY = 1;
+  localparam int START_TO_BEAT = 3 + START_INTERVAL + 2 + LAST_PASS_LANES + 2 + 2 + 2;
+  localparam int SAMPLES_HELD = 24;   // 16 in the sample buffer and 8 in the output buffer
+
+  bit hold_may_clear = 1'b0;
+  bit intake_second = 1'b0;
+  longint core_cycle = 0;
+  longint complete_at [$];
+  longint interval_start_at [$];
+  longint start_at [$];
+  int samples_sent = 0;
+  bit first_beat_seen = 1'b0;
+
+  function automatic bit may_start(int index, longint last_start, bit hold_clear);
+    if (index >= complete_at.size() || !hold_clear || core_cycle < complete_at[index] + START_DELAY)
+      return 1'b0;
+    return index == 0 || core_cycle >= last_start + START_INTERVAL;
+  endfunction
+
+  function automatic void check_first_beat(int index);
+    if (index >= complete_at.size())
+      report($sformatf("task_out beat of sample %0d since reset with %0d samples taken",
+                       index, complete_at.size()));
+    else if (core_cycle < complete_at[index] + START_DELAY + START_TO_BEAT)
+      report($sformatf("first beat of sample %0d valid %0d cycles after its last input beat, %0d at the least",
+                       index, core_cycle - complete_at[index], START_DELAY + START_TO_BEAT));
+    else if (index >= interval_start_at.size() || core_cycle < interval_start_at[index] + START_TO_BEAT)
+      report($sformatf("first beat of sample %0d valid before its earliest start at one start every %0d cycles",
+                       index, START_INTERVAL));
+    else if (index >= start_at.size() || core_cycle < start_at[index] + START_TO_BEAT)
+      report($sformatf("first beat of sample %0d valid although CONTROL.HOLD kept it from starting",
+                       index));
+  endfunction
+
+  function automatic void track_samples(bit in_reset);
+    int interval_starts;
+    int starts;
+    if (in_reset) begin
+      intake_second = 1'b0;
+      complete_at.delete();
+      interval_start_at.delete();
+      start_at.delete();
+      samples_sent = 0;
+      first_beat_seen = 1'b0;
+      return;
+    end
+    core_cycle++;
+
+    // earliest starts
+    interval_starts = interval_start_at.size();
+    starts = start_at.size();
+    if (may_start(interval_starts, interval_starts == 0 ? 0 : interval_start_at[interval_starts - 1], 1'b1))
+      interval_start_at.push_back(core_cycle);
+    if (may_start(starts, starts == 0 ? 0 : start_at[starts - 1], hold_may_clear))
+      start_at.push_back(core_cycle);
+
+    // framing rule of the intake
+    if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
+      if (sample_in_first === 1'b1)
+        intake_second = 1'b1;
+      else if (intake_second) begin
+        intake_second = 1'b0;
+        complete_at.push_back(core_cycle);
+        if (SCHEDULE_CHECKS && core_armed && complete_at.size() - samples_sent > SAMPLES_HELD)
+          report($sformatf("%0d samples taken and not sent, the two buffers hold %0d",
+                           complete_at.size() - samples_sent, SAMPLES_HELD));
+      end
+    end
+
+    // output stream
+    if (task_out_valid === 1'b1 && !first_beat_seen) begin
+      first_beat_seen = 1'b1;
+      if (SCHEDULE_CHECKS && core_armed)
+        check_first_beat(samples_sent);
+    end
+    if (task_out_valid === 1'b1 && task_out_ready === 1'b1 && task_out_task === 2'd3) begin
+      samples_sent++;
+      first_beat_seen = 1'b0;
+    end
+  endfunction
+
+  // HOLD RECORD
+
+  // HOLD may be clear from the AXI edge that completes a write clearing it
+  // until the OKAY response to a later write that sets it, or a core reset.
+  // A write cut by an AXI reset may have reached the core, and a clearing
+  // write that the core reset overlaps counts until its response.
+  typedef enum bit [1:0] {WRITE_OTHER, WRITE_CLEAR, WRITE_SET} write_kind_t;
+
+  logic [15:0] address_queue [$];
+  logic [1:0] data_queue [$];         // strobe and HOLD bit
+  write_kind_t write_queue [$];
+  bit hold_cleared = 1'b0;
+
+  function automatic write_kind_t write_kind(logic [15:0] address, logic [1:0] data);
+    if (address[15:2] != 14'd1 || data[1] !== 1'b1)
+      return WRITE_OTHER;
+    return data[0] === 1'b0 ? WRITE_CLEAR : WRITE_SET;
+  endfunction
+
+  always @(posedge sample_clk) begin
+    write_kind_t kind;
+    if (rst_n !== 1'b1)
+      hold_cleared = 1'b0;
+    if (axi_clk === 1'b0) begin
+      if (s_axi_aresetn !== 1'b1) begin
+        if (WRITE_CLEAR inside {write_queue})
+          hold_cleared = 1'b1;
+        address_queue.delete();
+        data_queue.delete();
+        write_queue.delete();
+      end else begin
+        if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1 && write_queue.size() != 0) begin
+          kind = write_queue.pop_front();
+          if (s_axi_bresp === 2'b00 && kind != WRITE_OTHER)
+            hold_cleared = kind == WRITE_CLEAR;
+        end
+        if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+          address_queue.push_back(s_axi_awaddr);
+        if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+          data_queue.push_back({s_axi_wstrb[0], s_axi_wdata[0]});
+        if (address_queue.size() != 0 && data_queue.size() != 0)
+          write_queue.push_back(write_kind(address_queue.pop_front(), data_queue.pop_front()));
+      end
+    end
+    hold_may_clear = hold_cleared || WRITE_CLEAR inside {write_queue};
   end
 
   // AXI DOMAIN
