@@ -20,7 +20,7 @@ bench_files := $(wildcard $(call read_list,tb/bench.f))
 update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-.PHONY: all model sim lanes xcheck synth synth-count equiv equiv-synth scan-sim scan-sim-test early ci signoff \
+.PHONY: paths all model sim lanes xcheck synth synth-count equiv equiv-synth scan-sim scan-sim-test early ci signoff \
   signoff-ci flow-logs clean stamp-force
 .DELETE_ON_ERROR:
 
@@ -170,3 +170,17 @@ scan-sim-test: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/swap --break swap
 	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/enable --break enable
 	$(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NETLIST) --simulator $(SCAN_SIM_RUN) --out $(SCAN_SIM_DIR)/lockup --break lockup
+
+# PATHS
+# Worst paths and the slack of each interface of the final layout, on sign-off's parasitics
+PATHS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+paths_reports := $(foreach mode,func shift,$(foreach corner,ss ff,build/paths/$(mode)_$(corner).rpt))
+
+build/paths/%.rpt: $(FLOW_RESULTS)/8_final.v flow/lib/paths.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+	@mkdir -p $(@D)
+	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z).spef PATHS_OUTPUT=$@ \
+	  $(flow_env) $(HANDOFF_TIMER) flow/lib/paths.tcl > build/paths/$*.log 2>&1 || (tail -n 20 build/paths/$*.log; rm -f $@; exit 1)
+
+paths: $(paths_reports)
+	$(PYTHON) scripts/path_summary.py $^ | tee build/paths/summary.txt

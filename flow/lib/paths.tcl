@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set mode $::env(PATHS_MODE)
+set corner $::env(PATHS_CORNER)
+set spef [file normalize $::env(PATHS_SPEF)]
+set output [file normalize $::env(PATHS_OUTPUT)]
+if {$corner ni $corners} {
+  error "PATHS_CORNER must be one of: $corners"
+}
+
+# A plain OpenROAD session on the final netlist, with one corner loaded, as sign-off
+# times it. The router's own timer takes other latencies for output delays.
+set corners [list $corner]
+load_libraries
+read_verilog $results/8_final.v
+link_design $design
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc [file normalize constraints/$design.$mode.sdc]
+
+# INTERFACES
+set sample_in [get_ports {sample_in_data[*] sample_in_first sample_in_valid}]
+set sample_ready [get_ports sample_in_ready]
+set task_out [get_ports {task_out_data[*] task_out_task[*] task_out_valid}]
+set task_ready [get_ports task_out_ready]
+set axi_in [get_ports {s_axi_aresetn s_axi_awaddr[*] s_axi_awprot[*] s_axi_awvalid s_axi_wdata[*]
+    s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arprot[*] s_axi_arvalid s_axi_rready}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+
+proc worst_slack {delay args} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    return "unconstrained"
+  }
+  # One end for each path group, so the worst of them is taken
+  set slacks [lmap end $ends {get_property $end slack}]
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
+}
+
+set file [open $output w]
+puts $file "MODE $mode CORNER $corner SPEF $spef"
+foreach {name direction ports} [list \
+    sample_in_data_valid from $sample_in \
+    sample_in_ready to $sample_ready \
+    task_out to $task_out \
+    task_out_ready from $task_ready \
+    axi_in from $axi_in \
+    axi_out to $axi_out] {
+  puts $file "INTERFACE $name setup [worst_slack max -$direction $ports] hold [worst_slack min -$direction $ports]"
+}
+set macros [get_cells -filter "ref_name =~ fake*"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+puts $file "INTERFACE memory_out setup [worst_slack max -from $macros] hold [worst_slack min -from $macros]"
+puts $file "INTERFACE memory_in setup [worst_slack max -to $macro_inputs] hold [worst_slack min -to $macro_inputs]"
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set ends [list -from [get_clocks $from] -to [get_clocks $to]]
+  puts $file "INTERFACE ${from}_to_$to setup [worst_slack max {*}$ends] hold [worst_slack min {*}$ends]"
+}
+puts $file "INTERFACE internal setup [worst_slack max -from [all_registers] -to [all_registers]] hold [worst_slack min -from [all_registers] -to [all_registers]]"
+close $file
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance slew} -digits 4 >> $output
+report_checks -path_delay min -group_path_count 1 -fields {fanout capacitance slew} -digits 4 >> $output
+report_worst_slack -max
+report_worst_slack -min
