@@ -20,7 +20,7 @@ bench_files := $(wildcard $(call read_list,tb/bench.f))
 update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-.PHONY: paths all model sim lanes xcheck synth synth-count equiv equiv-synth scan-sim scan-sim-test early ci signoff \
+.PHONY: paths vt-share all model sim lanes xcheck synth synth-count equiv equiv-synth scan-sim scan-sim-test early ci signoff \
   signoff-ci flow-logs clean stamp-force
 .DELETE_ON_ERROR:
 
@@ -141,8 +141,13 @@ early: $(FLOW_RESULTS)/3_detail.def
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
+# The sign-off command, then the project's own checks of what it doesn't measure
 signoff: flow-gds
 	$(SIGNOFF) $(SIGNOFF_OPTIONS)
+	$(MAKE) scan-sim scan-sim-test xcheck flow-check flow-check-test vt-share paths
+
+vt-share: $(FLOW_RESULTS)/8_final.v
+	$(PYTHON) scripts/vt_share.py $<
 
 ci: tools-check
 	@command -v $(VERILATOR) > /dev/null || { echo "$(VERILATOR) is not installed"; exit 1; }
@@ -176,7 +181,7 @@ scan-sim-test: $(SCAN_NETLIST)
 PATHS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 paths_reports := $(foreach mode,func shift,$(foreach corner,ss ff,build/paths/$(mode)_$(corner).rpt))
 
-build/paths/%.rpt: $(FLOW_RESULTS)/8_final.v flow/lib/paths.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+build/paths/%.rpt: $(FLOW_RESULTS)/8_final.v $(PATHS_SPEF_DIR)/SS.spef $(PATHS_SPEF_DIR)/FF.spef flow/lib/paths.tcl constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 	@mkdir -p $(@D)
 	PATHS_MODE=$(word 1,$(subst _, ,$*)) PATHS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z).spef PATHS_OUTPUT=$@ \

@@ -6,6 +6,8 @@ import sys
 
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(SL|L|R|SRAM))\s+\S")
+# Fill, decap and tap cells hold no logic and are not counted
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def count_cells(path):
@@ -13,7 +15,7 @@ def count_cells(path):
     with open(path) as netlist:
         for line in netlist:
             match = CELL.match(line)
-            if match:
+            if match and not PHYSICAL.match(match.group(1)):
                 counts[FLAVOURS[match.group(2)]] += 1
     return counts
 
