@@ -139,3 +139,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 7937.9
+   * - signoff-03, balanced scan chains and the ECO stage (timing_paths)
+     - sign-off PASS
+     - 11.6
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 7937.9
