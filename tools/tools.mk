@@ -25,3 +25,25 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 	done
+
+# MUTANT PROOFS
+# $(MUTANT_EQUIV_RUN) PATCH OUT_DIR [THREADS] [BUDGET_S] proves a netlist of
+# the RTL with one mutant patched in against the unchanged RTL.
+MUTANT_EQUIV_RUN := tools/eqcheck/mutant.sh
+MUTANT_EQUIV_SCRIPTS := tools/eqcheck/mutant.sh tools/eqcheck/mutant_job.yaml
+MUTANT_EQUIV_THREADS ?= 2
+MUTANT_EQUIV_DIR ?= build/eq/mutants
+mutant_patches := $(wildcard tests/cases/mutants/*.patch)
+
+.PHONY: equiv-mutants
+.PRECIOUS: $(MUTANT_EQUIV_DIR)/%.stamp
+equiv-mutants: $(patsubst tests/cases/mutants/%.patch,$(MUTANT_EQUIV_DIR)/%.pass,$(mutant_patches))
+
+$(MUTANT_EQUIV_DIR)/%.stamp: stamp-force
+	@$(call update_stamp,tests/cases/mutants/$*.patch rtl/files.f $(rtl_files) $(MUTANT_EQUIV_SCRIPTS))
+
+$(MUTANT_EQUIV_DIR)/%.pass: $(MUTANT_EQUIV_DIR)/%.stamp
+	rm -f $@
+	$(MUTANT_EQUIV_RUN) tests/cases/mutants/$*.patch $(MUTANT_EQUIV_DIR)/$* $(MUTANT_EQUIV_THREADS) \
+	  > $(MUTANT_EQUIV_DIR)/$*.log 2>&1 || (tail -n 3 $(MUTANT_EQUIV_DIR)/$*.log; exit 1)
+	touch $@
