@@ -8,44 +8,44 @@ specification (doc/specification.rst).
 Ports
 -----
 
-=====================  ===  =====  ==========  ============================================
-Port                   Dir  Width  Clock       Use
-=====================  ===  =====  ==========  ============================================
-``clk``                in   1                  core clock, 941 ps
-``rst_n``              in   1      ``clk``     core reset, synchronous, active low
-``axi_clk``            in   1                  AXI4-Lite clock, ``clk`` divided by 2
-``s_axi_aresetn``      in   1      ``axi_clk`` AXI reset, synchronous, active low
-``sample_in_data``     in   256    ``clk``     one beat, 32 features
-``sample_in_first``    in   1      ``clk``     high on beat 0 of a sample
-``sample_in_valid``    in   1      ``clk``     beat offered
-``sample_in_ready``    out  1      ``clk``     beat accepted when valid and ready are high
-``task_out_data``      out  256    ``clk``     one task's 32 output bytes
-``task_out_task``      out  2      ``clk``     task of the beat, 0 to 3
-``task_out_valid``     out  1      ``clk``     beat offered
-``task_out_ready``     in   1      ``clk``     beat taken when valid and ready are high
-``s_axi_awaddr``       in   16     ``axi_clk`` write address
-``s_axi_awprot``       in   3      ``axi_clk`` ignored
+=====================  ===  =====  ===========  ============================================
+Port                   Dir  Width  Clock        Use
+=====================  ===  =====  ===========  ============================================
+``clk``                in   1                   core clock, 941 ps
+``rst_n``              in   1      ``clk``      core reset, synchronous, active low
+``axi_clk``            in   1                   AXI4-Lite clock, ``clk`` divided by 2
+``s_axi_aresetn``      in   1      ``axi_clk``  AXI reset, synchronous, active low
+``sample_in_data``     in   256    ``clk``      one beat, 32 features
+``sample_in_first``    in   1      ``clk``      high on beat 0 of a sample
+``sample_in_valid``    in   1      ``clk``      beat offered
+``sample_in_ready``    out  1      ``clk``      beat accepted when valid and ready are high
+``task_out_data``      out  256    ``clk``      one task's 32 output bytes
+``task_out_task``      out  2      ``clk``      task of the beat, 0 to 3
+``task_out_valid``     out  1      ``clk``      beat offered
+``task_out_ready``     in   1      ``clk``      beat taken when valid and ready are high
+``s_axi_awaddr``       in   16     ``axi_clk``  write address
+``s_axi_awprot``       in   3      ``axi_clk``  ignored
 ``s_axi_awvalid``      in   1      ``axi_clk``
 ``s_axi_awready``      out  1      ``axi_clk``
 ``s_axi_wdata``        in   32     ``axi_clk``
 ``s_axi_wstrb``        in   4      ``axi_clk``
 ``s_axi_wvalid``       in   1      ``axi_clk``
 ``s_axi_wready``       out  1      ``axi_clk``
-``s_axi_bresp``        out  2      ``axi_clk`` OKAY (0) or SLVERR (2)
+``s_axi_bresp``        out  2      ``axi_clk``  OKAY (0) or SLVERR (2)
 ``s_axi_bvalid``       out  1      ``axi_clk``
 ``s_axi_bready``       in   1      ``axi_clk``
-``s_axi_araddr``       in   16     ``axi_clk`` read address
-``s_axi_arprot``       in   3      ``axi_clk`` ignored
+``s_axi_araddr``       in   16     ``axi_clk``  read address
+``s_axi_arprot``       in   3      ``axi_clk``  ignored
 ``s_axi_arvalid``      in   1      ``axi_clk``
 ``s_axi_arready``      out  1      ``axi_clk``
 ``s_axi_rdata``        out  32     ``axi_clk``
-``s_axi_rresp``        out  2      ``axi_clk`` OKAY (0) or SLVERR (2)
+``s_axi_rresp``        out  2      ``axi_clk``  OKAY (0) or SLVERR (2)
 ``s_axi_rvalid``       out  1      ``axi_clk``
 ``s_axi_rready``       in   1      ``axi_clk``
-``scan_en``            in   1                  scan shift enable, 0 in functional mode
-``scan_in``            in   16                 chain inputs
-``scan_out``           out  16                 chain outputs, low in the RTL
-=====================  ===  =====  ==========  ============================================
+``scan_en``            in   1                   scan shift enable, 0 in functional mode
+``scan_in``            in   16                  chain inputs
+``scan_out``           out  16                  chain outputs, low in the RTL
+=====================  ===  =====  ===========  ============================================
 
 Every output except ``scan_out`` comes from a flop. In the RTL ``scan_in``
 is unread and ``scan_out`` is tied low. The chains are stitched in the
@@ -100,30 +100,30 @@ either order.
 Register map
 ~~~~~~~~~~~~
 
-=======  ==================  ====  ===========  ===============================================
-Offset   Name                Kind  Reset        Fields
-=======  ==================  ====  ===========  ===============================================
-0x0000   ``ID``              RO    0x4D4D4F45   constant
-0x0004   ``CONTROL``         RW    0x00000001   [0] ``HOLD``: stops sample starts
-0x0008   ``STATUS``          RO    see fields   [0] ``IDLE``, [1] ``HOLD``, [12:8] samples
-                                                holding a sample buffer slot (0 to 16),
-                                                [19:16] samples holding an output buffer
-                                                slot (0 to 8)
-0x000C   ``LANES``           RO    ``L``        lanes per expert group
-0x0010   ``SAMPLES_IN``      RO    0            complete samples taken by the intake, wraps
-0x0014   ``SAMPLES_OUT``     RO    0            samples whose beat 3 was taken, wraps
-0x0018   ``FRAMING_ERRORS``  RO    0            beats discarded by the framing rule, wraps
-0x001C   ``CONFIG_ERRORS``   RO    0            configuration accesses refused because the
-                                                tower was not held and idle, wraps
-0x0020   ``WINDOW``          RW    0            [8:0] ``INDEX``, [12] ``GATE``, [31] ``WRITE``;
-                                                a write runs a window command
-0x0040   ``EXPERT_SCALE[e]`` RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; expert
-                                                ``e = 0..7`` at 0x0040 + 4e
-0x0060   ``TASK_SCALE[t]``   RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; task
-                                                ``t = 0..3`` at 0x0060 + 4t
-0x0080   ``STAGE[i]``        RW    0            bits ``[32i+31:32i]`` of the 256-bit staging
-                                                register, ``i = 0..7`` at 0x0080 + 4i
-=======  ==================  ====  ===========  ===============================================
+=======  ===================  ====  ===========  ===============================================
+Offset   Name                 Kind  Reset        Fields
+=======  ===================  ====  ===========  ===============================================
+0x0000   ``ID``               RO    0x4D4D4F45   constant
+0x0004   ``CONTROL``          RW    0x00000001   [0] ``HOLD``: stops sample starts
+0x0008   ``STATUS``           RO    see fields   [0] ``IDLE``, [1] ``HOLD``, [12:8] samples
+                                                 holding a sample buffer slot (0 to 16),
+                                                 [19:16] samples holding an output buffer
+                                                 slot (0 to 8)
+0x000C   ``LANES``            RO    ``L``        lanes per expert group
+0x0010   ``SAMPLES_IN``       RO    0            complete samples taken by the intake, wraps
+0x0014   ``SAMPLES_OUT``      RO    0            samples whose beat 3 was taken, wraps
+0x0018   ``FRAMING_ERRORS``   RO    0            beats discarded by the framing rule, wraps
+0x001C   ``CONFIG_ERRORS``    RO    0            configuration accesses refused because the
+                                                 tower was not held and idle, wraps
+0x0020   ``WINDOW``           RW    0            [8:0] ``INDEX``, [12] ``GATE``, [31] ``WRITE``;
+                                                 a write runs a window command
+0x0040   ``EXPERT_SCALE[e]``  RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; expert
+                                                 ``e = 0..7`` at 0x0040 + 4e
+0x0060   ``TASK_SCALE[t]``    RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; task
+                                                 ``t = 0..3`` at 0x0060 + 4t
+0x0080   ``STAGE[i]``         RW    0            bits ``[32i+31:32i]`` of the 256-bit staging
+                                                 register, ``i = 0..7`` at 0x0080 + 4i
+=======  ===================  ====  ===========  ===============================================
 
 A complete sample holds its sample buffer slot until its last feature word
 has been read by the array, and a held beat 0 is not counted. A sample holds

@@ -223,14 +223,14 @@ Gate word ``f`` holds ``Wg[j][e][f]`` in byte ``4e + j``.
 Memories
 --------
 
-=====================  ======================  ===========  ==============================================
-Instance               Macro                   Organization Use
-=====================  ======================  ===========  ==============================================
-``u_weight_0..3``      ``fakeram_256x128``     256 x 128    expert weights, one port
-``u_gate_mem``         ``fakeram7_64x256``     64 x 256     gate weights, one port
-``u_sample_buffer``    ``fakeregfile_128x64``  128 x 64     16 samples of 8 words, 1R1W
-``u_output_buffer``    ``fakeregfile_128x64``  128 x 64     8 samples x 4 tasks x 4 words, 1R1W
-=====================  ======================  ===========  ==============================================
+=====================  ======================  ============  ==============================================
+Instance               Macro                   Organization  Use
+=====================  ======================  ============  ==============================================
+``u_weight_0..3``      ``fakeram_256x128``     256 x 128     expert weights, one port
+``u_gate_mem``         ``fakeram7_64x256``     64 x 256      gate weights, one port
+``u_sample_buffer``    ``fakeregfile_128x64``  128 x 64      16 samples of 8 words, 1R1W
+``u_output_buffer``    ``fakeregfile_128x64``  128 x 64      8 samples x 4 tasks x 4 words, 1R1W
+=====================  ======================  ============  ==============================================
 
 Sample buffer word ``8 * slot + w`` holds features ``8w`` to ``8w + 7`` of the
 sample in that slot. Output buffer word ``16 * slot + 4t + w`` holds outputs
@@ -244,12 +244,12 @@ so the project has its own (rtl/models/).
 Clocks, resets and modes
 ------------------------
 
-=========  ========  ===================================================
-Clock      Period    Use
-=========  ========  ===================================================
-``clk``    941 ps    everything except the AXI4-Lite front end
-``axi_clk`` 1882 ps  the AXI4-Lite front end
-=========  ========  ===================================================
+===========  ========  ===================================================
+Clock        Period    Use
+===========  ========  ===================================================
+``clk``      941 ps    everything except the AXI4-Lite front end
+``axi_clk``  1882 ps   the AXI4-Lite front end
+===========  ========  ===================================================
 
 Both clocks come from one generator outside the tower. Every rising edge of
 ``axi_clk`` coincides with a rising edge of ``clk``, every second one. Paths
