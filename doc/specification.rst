@@ -469,3 +469,38 @@ allowed latch.
 Every chain is flushed in four-state simulation of the routed netlist,
 once with both clocks in phase and once with each clock in turn 1.5 ns late.
 In run scan-01 all 16 chains passed all three flushes.
+
+Verification
+------------
+
+The bench is self-checking against the reference model and runs seven tests
+(``design.json``). Its port checker holds the handshakes, the reset
+behavior, the sample schedule, ``CONTROL.HOLD`` and the buffer occupancy at
+the ports, armed after the first reset of each domain, so the sign-off's
+netlist runs from random and all-ones starts carry these checks too. The RTL
+assertions on the sample buffer, the gates and the sequencer wait until the
+registered reset has been low once.
+
+The sign-off's mutant draw leaves five survivors, which stay as misses:
+
+======  ====================================================  ================================================
+Mutant  Change                                                Why no port shows it
+======  ====================================================  ================================================
+1       Group 5's lane clock enable loses ``valid_1``         The enable still holds ``mac_valid``, so every
+                                                              edge that carries data still comes
+6       The softmax clock gate is held open                   The extra edges come while every task is idle,
+                                                              and a start reloads the count
+28      Group 1's index counts on after a sequence            Only bubbles change, and group 1 is read only
+                                                              while group 0 is valid
+102     Group 3 captures without ``valid_2``                  A stale capture after a short reset is never
+                                                              sent and is cleared before the next sample
+112     Group 5's requantizer gate loses its reset term       The requantizer only holds reset values when
+                                                              idle, and the next capture overwrites them
+======  ====================================================  ================================================
+
+Each reason was tested by simulation, not proved. The five mutants, run in
+lockstep with the RTL over the seven bench tests and a sweep of short core
+resets at every offset of a sample (452,314 cycles from a zero start),
+changed no output port in any cycle, although each changed its own net. A
+proof of each against the RTL with the equivalence checker ran out of its
+budget without an answer, so ``make equiv-mutants`` fails.
