@@ -147,3 +147,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 7937.9
+   * - signoff-04, same layout, figures recorded in signoff.csv (release_1.0)
+     - sign-off PASS
+     - 11.6
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 7937.9

@@ -1,15 +1,15 @@
 name,figure,value
 mmoe_tower,bench_cycles_per_sample,576
 mmoe_tower,bench_latency_cycles,592
-mmoe_tower,cell_area_um2,8021.99
+mmoe_tower,cell_area_um2,7937.94
 mmoe_tower,core_area_um2,31199.3
 mmoe_tower,die_area_um2,32757.2
 mmoe_tower,excepted_endpoints,0
 mmoe_tower,exceptions,2
-mmoe_tower,hold_slack_ns,0.007262
+mmoe_tower,hold_slack_ns,0.00974
 mmoe_tower,period_ns,0.941
-mmoe_tower,power_mw,59.2959
-mmoe_tower,setup_slack_ns,0.011441
+mmoe_tower,power_mw,59.0646
+mmoe_tower,setup_slack_ns,0.011585
 mmoe_tower,synth_cells,45972
-mmoe_tower,timed_endpoints,35496
-mmoe_tower,wire_length_um,353658
+mmoe_tower,timed_endpoints,35498
+mmoe_tower,wire_length_um,353560
