@@ -3,30 +3,84 @@ Integration notes
 
 The tower is delivered as a hard block, ``mmoe_tower``, and is placed 32
 times on the accelerator. These notes give what the chip needs to place,
-clock, power, test and program it. The ports and registers are in the
-interface specification, and the function in the specification.
+clock, power, test and program it from the hand-off set alone. The ports and
+registers are in the interface specification, and the function in the
+specification. Figures come from the release run, signoff-05 in the run
+table, unless another run is named.
+
+Hand-off set
+------------
+
+``make handoff`` writes these files into ``build/handoff``, all from the
+database of the post-route ECO stage:
+
+==================================  ============================================
+File                                Contents
+==================================  ============================================
+``mmoe_tower.gds``                  Layout, standard cells merged, memories empty
+``mmoe_tower.lef``                  Abstract: pins, M8 and M9 supply pins,
+                                    blockages on M1 to M7
+``mmoe_tower_ss.lib``               Timing view at SS, 0.63 V, 100 C
+``mmoe_tower_ff.lib``               Timing view at FF
+``mmoe_tower.v``                    Final netlist, with scan and fill
+``mmoe_tower.spef``                 Extracted parasitics of the final layout
+``mmoe_tower_func_ss.sdc`` and      Constraints of each mode and corner as plain
+three more (``func``, ``shift``;    SDC, port delays resolved to numbers
+``ss``, ``ff``)
+``views.txt``                       Insertion delays and memory arcs of the views
+==================================  ============================================
+
+``make handoff-check`` holds the LEF and both views to the netlist's 676
+ports and two clocks, places four turned copies of the abstract and asks the
+router for an access point at every pin, compares the GDS with the LEF, and
+reads each SDC file in a plain timing session with only the kit's Liberty and
+the hand-off netlist and SPEF. That session reports no error and no unmatched
+object, and its slack at every port is within 0.01 ps of the project's own
+constraints. ``make handoff-check-test`` shows the check failing on 15
+broken copies, among them a view with a port missing.
 
 Clocks
 ------
 
-* ``clk`` is 1.0625 GHz (941 ps). ``axi_clk`` must come from the same
-  generator at half that rate, with every rising edge on a rising edge of
-  ``clk``. Paths between the two are timed at one ``clk`` period inside the
-  block, so the chip must deliver both edges to the block pins with the same
-  latency. There is no synchronizer in the block.
-* The block's own trees add about 400 ps of insertion delay at SS and about
-  180 ps at FF on both clocks. The port budgets are counted from the mean
-  clock arrival at the block's registers, as the block's constraints state
-  them.
-* In scan shift both clock ports are driven at 10 ns from the tester.
+``clk`` is 1.0625 GHz (941 ps). ``axi_clk`` must come from the same
+generator at half that rate, with every rising edge on a rising edge of
+``clk``. Paths between the two are timed at one ``clk`` period inside the
+block, and the block has no synchronizer, so the chip must deliver both clock
+pins in phase. The worst crossing slack inside the block (``make paths``) is:
+
+==========================  ==========  =========
+Direction                   Setup, SS   Hold, FF
+==========================  ==========  =========
+``clk`` to ``axi_clk``      238.5 ps    13.2 ps
+``axi_clk`` to ``clk``      79.6 ps     35.7 ps
+==========================  ==========  =========
+
+Skew between the two clock pins eats into these, so it must stay under
+13 ps with ``axi_clk`` late, or under 35 ps with ``clk`` late, at FF.
+
+The block's own trees, from the clock pin to the registers, for an ideal edge
+and without derates (``views.txt``):
+
+======  =========  ===========  ===========  ==========
+Corner  Clock      Earliest ps  Mean ps      Latest ps
+======  =========  ===========  ===========  ==========
+SS      ``clk``    295.5        307.6-322.7  330.9
+SS      axi_clk    341.2        347.1-356.6  358.5
+FF      ``clk``    161.0        166.5-173.6  179.8
+FF      axi_clk    177.3        181.4-185.7  187.1
+======  =========  ===========  ===========  ==========
+
+The mean is given early and late. The memories' clock pins lie within the
+``clk`` range plus 25 ps at SS and 12 ps at FF. Register skew at the port
+registers is at most 5.8 ps.
 
 Resets
 ------
 
 Both resets are synchronous and active low. ``rst_n`` belongs to ``clk``
 and ``s_axi_aresetn`` to ``axi_clk``, and each must meet setup and hold to
-its own clock at the pin. A single sampled low edge is a full reset of that
-domain. After ``rst_n``:
+its own clock at the pin, like the other inputs of its clock. A single
+sampled low edge is a full reset of that domain. After ``rst_n``:
 
 * ``CONTROL.HOLD`` is set and the scales are cleared, so no sample starts
   until software has loaded the scales and cleared ``HOLD``,
@@ -36,17 +90,92 @@ domain. After ``rst_n``:
 The weight macros are undefined after power-up and must be loaded before
 the first sample.
 
-Streams
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean clock
+arrival at the block's registers, as the constraints state it. The hand-off
+SDC files hold them resolved at each corner. The block's slack in ``func``
+mode, from ``make paths`` on the sign-off's parasitics:
+
+=================================  ======  ========  =======
+Interface                          Budget  Setup SS  Hold FF
+=================================  ======  ========  =======
+Sample-in data, first, valid (in)  612 ps  12.4 ps   12.7 ps
+``sample_in_ready`` (out)          612 ps  139.6 ps  63.5 ps
+Task-out data, task, valid (out)   425 ps  260.3 ps  54.7 ps
+``task_out_ready`` (in)            425 ps  212.9 ps  28.2 ps
+AXI4-Lite inputs                   940 ps  520.2 ps  9.8 ps
+AXI4-Lite outputs                  940 ps  681.8 ps  59.1 ps
+=================================  ======  ========  =======
+
+The sample-in port has the least room. Its budget leaves about 330 ps inside
+the block, so the chip's wires from the shared-bottom block must arrive within
+the 612 ps. ``sample_in_ready`` and every output of the task-out stream come
+from flops. The shared-bottom block must mark beat 0 of every sample with
+``sample_in_first``, which lets a tower that was reset in the middle of a
+sample find the next sample boundary. The task-out stream sends each sample
+as four beats, task 0 first.
+
+Power
+-----
+
+The workload run of the bench draws 59.1 mW at TT, by the sign-off's power
+analysis with the memories at their stated full-rate power (4 mW for each
+256x128, 3 mW for the 64x256 and 2 mW for each 128x64). The memory figures
+are estimates, so the total is one too.
+
+* The supply pins are the M8 and M9 straps of ``VDD`` and ``VSS``, every
+  10.8 um, VDD first. M8 and M9 carry no signal.
+* With the supply applied at the M9 pins, the block's static drop is 2.24%
+  on ``VDD`` and 2.57% on ``VSS`` (18.0 mV, at the output buffer), against
+  the specification's 3% for each rail.
+* The chip's own grid drop down to the block's M9 pins adds to this. The
+  block's 3% is its own share, so the chip must hold its grid to the chip's
+  total budget less 3%.
+
+Pin map
 -------
 
-* The shared-bottom block must mark beat 0 of every sample with
-  ``sample_in_first``. This lets a tower that was reset in the middle of a
-  sample find the next sample boundary without any help from the sender.
-* ``sample_in_ready`` and every output of the task-out stream come from
-  flops. The input budget of 612 ps at the sample-in port leaves about
-  300 ps inside the block, so the chip's wires from the shared-bottom block
-  must arrive within that budget.
-* The task-out stream sends each sample as four beats, task 0 first.
+============  =====  ==================================================
+Edge          Layer  Pins
+============  =====  ==================================================
+West          M4     ``sample_in_*``, y from 40.0 to 100.0 um
+East          M4     ``task_out_*``, y from 40.0 to 100.0 um
+North         M5     scan ports towards the corners, AXI write channels
+                     west of the middle, ``rst_n``, ``clk``, ``axi_clk``
+                     and ``s_axi_aresetn`` at x 101.3 to 104.3 um, AXI
+                     read channels east of the middle
+South         none
+============  =====  ==================================================
+
+The die is 205.632 x 159.300 um. Pins are 0.024 x 0.084 um. On the kit's
+tracks the router found access at every pin with the block's origin on the
+0.048 um grid, offset by 0.024 um in x for ``MY``, 0.036 um in y for ``MX``,
+and both for ``R180``.
+
+Test
+----
+
+The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``:
+
+=======================  =====  ===========================================
+Chain                    Flops  Clocks
+=======================  =====  ===========================================
+0                        510    ``clk``
+1 to 5, 7 to 15          511    ``clk``
+6                        511    161 on ``axi_clk``, then 350 on ``clk``
+=======================  =====  ===========================================
+
+``scan_en`` is 1 in shift and 0 in functional mode, and it also opens every
+clock gate in shift. In shift both clock ports must be driven at 10 ns and in
+phase. Chain 6 passes from ``axi_clk`` to ``clk`` through a lockup latch
+(``scan_lockup_6``) that is open while ``axi_clk`` is low, so skew between
+the two clocks at the block pins is tolerated up to about half a shift period
+in either direction. The latch adds no shift cycle. Every chain inverts at
+each flop, and the latch does not invert, so a pattern emerges inverted after
+an odd chain length. ``make scan-sim`` flushes every chain of the final
+netlist with the clocks in phase and with each clock 1.5 ns late.
 
 Programming sequence
 --------------------
@@ -61,52 +190,31 @@ Programming sequence
 
 A full load is 576 window commands and 4,608 staging writes.
 
-Physical
+Memories
 --------
 
-* Signals use M1 to M7. M8 and M9 carry only the supply grid, and the
-  block's ``VDD`` and ``VSS`` pins are its M9 straps, to be joined from the
-  chip grid above.
-* The block's static drop budget is 3% of the supply, measured with the
-  supply applied at the block's M9 pins. The chip grid's own drop adds to
-  it, so the chip budget must allow for both.
-* Pins: sample-in on the west edge, task-out on the east edge, AXI, clocks,
-  resets and scan on the north edge, none on the south edge.
+The seven memories are the kit's abstract models (four ``fakeram_256x128``,
+one ``fakeram7_64x256`` and two ``fakeregfile_128x64``). They carry no
+layout in the GDS, where each is an empty cell. The chip
+must merge a layout for each, matching its LEF, before DRC and LVS. The GDS
+also holds 20 via cells with generic names (such as ``VIA_VIA12``) that a
+chip stream is likely to repeat with other contents, so the merge must rename
+them on a clash.
 
-Test
-----
+Known limits and estimates
+--------------------------
 
-The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``. In
-run scan-01 they hold:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Flops
-     - Clocks
-   * - 0
-     - 510
-     - ``clk``
-   * - 1 to 5, 7 to 15
-     - 511
-     - ``clk``
-   * - 6
-     - 511
-     - 161 on ``axi_clk``, then 350 on ``clk``
-
-``scan_en`` is 1 in shift and 0 in functional mode, and it also opens every
-clock gate in shift. In shift both clock ports must be driven at 10 ns and in
-phase. Chain 6 passes from ``axi_clk`` to ``clk`` through a lockup latch that
-is open while ``axi_clk`` is low, so skew between the two clocks at the block
-pins is tolerated up to about half a shift period in either direction. The latch
-adds no shift cycle. Every chain inverts at each flop, and the latch does not
-invert, so a pattern emerges inverted after an odd chain length.
-
-Hand-off views
---------------
-
-``make`` builds the GDS, the LEF abstract, Liberty timing views at SS and FF,
-the final netlist, the parasitics (SPEF) and the constraints of both modes
-into ``build/handoff``. The views follow the last routed layout, and the
-README states whether that layout is signed off.
+* The memories have a typical timing view only, which the block's timing
+  uses at both corners with a 10% derate. Every path from or to a memory,
+  and the memory clock pins' load in the views, are estimates. No port arc
+  passes through a memory. The memory power, and so the total power and
+  the IR drop, are estimates too.
+* In ``shift`` mode a plain OpenSTA session leaves the 12,019 registers
+  behind clock gates untimed, because the gates' test enable is held at 1.
+  The sign-off times them. A chip that times shift with OpenSTA sees only
+  the ungated part.
+* Each hand-off SDC file holds the latencies of its own corner and is only
+  right at that corner. The latencies were measured on the flow's own
+  extraction.
+* The hand-off LEF has no antenna data, because the kit has no antenna
+  rules.
