@@ -155,3 +155,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 7937.9
+   * - signoff-05, release 1.0 from a clean clone, release bars (release_1.0)
+     - sign-off PASS
+     - 11.6
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 7937.9
