@@ -58,5 +58,5 @@ The insertion delays of ``views.txt`` equal those of signoff-03, which the
 integration notes give.
 
 Not run here: ``make equiv-mutants``, which fails on all five surviving
-mutants (``tools/eqcheck/mutants.rst``), and ``make ci``, which was run
+mutants (mutant proof record in ``tools/``), and ``make ci``, which was run
 from a clean clone of the final commit.
