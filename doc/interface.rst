@@ -100,30 +100,34 @@ either order.
 Register map
 ~~~~~~~~~~~~
 
-=======  ===================  ====  ===========  ===============================================
-Offset   Name                 Kind  Reset        Fields
-=======  ===================  ====  ===========  ===============================================
-0x0000   ``ID``               RO    0x4D4D4F45   constant
-0x0004   ``CONTROL``          RW    0x00000001   [0] ``HOLD``: stops sample starts
-0x0008   ``STATUS``           RO    see fields   [0] ``IDLE``, [1] ``HOLD``, [12:8] samples
-                                                 holding a sample buffer slot (0 to 16),
-                                                 [19:16] samples holding an output buffer
-                                                 slot (0 to 8)
-0x000C   ``LANES``            RO    ``L``        lanes per expert group
-0x0010   ``SAMPLES_IN``       RO    0            complete samples taken by the intake, wraps
-0x0014   ``SAMPLES_OUT``      RO    0            samples whose beat 3 was taken, wraps
-0x0018   ``FRAMING_ERRORS``   RO    0            beats discarded by the framing rule, wraps
-0x001C   ``CONFIG_ERRORS``    RO    0            configuration accesses refused because the
-                                                 tower was not held and idle, wraps
-0x0020   ``WINDOW``           RW    0            [8:0] ``INDEX``, [12] ``GATE``, [31] ``WRITE``;
-                                                 a write runs a window command
-0x0040   ``EXPERT_SCALE[e]``  RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; expert
-                                                 ``e = 0..7`` at 0x0040 + 4e
-0x0060   ``TASK_SCALE[t]``    RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; task
-                                                 ``t = 0..3`` at 0x0060 + 4t
-0x0080   ``STAGE[i]``         RW    0            bits ``[32i+31:32i]`` of the 256-bit staging
-                                                 register, ``i = 0..7`` at 0x0080 + 4i
-=======  ===================  ====  ===========  ===============================================
+=======  =========================  ====  ===========  ===============================================
+Offset   Name                       Kind  Reset        Fields
+=======  =========================  ====  ===========  ===============================================
+0x0000   ``ID``                     RO    0x4D4D4F45   constant
+0x0004   ``CONTROL``                RW    0x00000001   [0] ``HOLD``: stops sample starts
+0x0008   ``STATUS``                 RO    see fields   [0] ``IDLE``, [1] ``HOLD``, [12:8] samples
+                                                       holding a sample buffer slot (0 to 16),
+                                                       [19:16] samples holding an output buffer
+                                                       slot (0 to 8)
+0x000C   ``LANES``                  RO    ``L``        lanes per expert group
+0x0010   ``SAMPLES_IN``             RO    0            complete samples taken by the intake, wraps
+0x0014   ``SAMPLES_OUT``            RO    0            samples whose beat 3 was taken, wraps
+0x0018   ``FRAMING_ERRORS``         RO    0            beats discarded by the framing rule, wraps
+0x001C   ``CONFIG_ERRORS``          RO    0            configuration accesses refused because the
+                                                       tower was not held and idle, wraps
+0x0020   ``WINDOW``                 RW    0            [8:0] ``INDEX``, [12] ``GATE``, [31] ``WRITE``;
+                                                       a write runs a window command
+0x0024   ``REQUANT_SATURATIONS``    RO    0            requantizer values whose rounded quotient lay
+                                                       outside -128..127, wraps (release 1.1)
+0x0028   ``OUTPUT_SATURATIONS``     RO    0            task output bytes whose rounded sum lay
+                                                       outside -128..127, wraps (release 1.1)
+0x0040   ``EXPERT_SCALE[e]``        RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; expert
+                                                       ``e = 0..7`` at 0x0040 + 4e
+0x0060   ``TASK_SCALE[t]``          RW    0            [15:0] ``SCALE``, [20:16] ``SHIFT``; task
+                                                       ``t = 0..3`` at 0x0060 + 4t
+0x0080   ``STAGE[i]``               RW    0            bits ``[32i+31:32i]`` of the 256-bit staging
+                                                       register, ``i = 0..7`` at 0x0080 + 4i
+=======  =========================  ====  ===========  ===============================================
 
 A complete sample holds its sample buffer slot until its last feature word
 has been read by the array, and a held beat 0 is not counted. A sample holds
@@ -134,6 +138,34 @@ Bits not named read as 0 and are ignored on write. ``WSTRB`` selects the
 bytes written in ``CONTROL``, ``EXPERT_SCALE``, ``TASK_SCALE`` and ``STAGE``.
 A write to ``WINDOW`` takes all of ``WDATA`` whatever its strobes. Every
 counter is 32 bits and wraps.
+
+Saturation counters
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds two counters so that software can see how often values
+are clipped while scales are calibrated in the field. Release 1.0 has
+neither, and an access to 0x0024 or 0x0028 there ends with SLVERR.
+
+``REQUANT_SATURATIONS`` counts the values of the eight group requantizers,
+expert outputs and gate logits alike, whose rounded quotient lies outside
+``-128..127``. The rounded quotient is the quotient after round half to even
+and before saturation (see Requantize in the specification). A quotient of
+127 that does not round up and a quotient of -129 that rounds to -128 are in
+range and are not counted. An expert output below -128 is counted, although
+ReLU then gives 0. Only values that reach the softmax or the reducers are
+counted, so at ``L = 3`` the unused lane of the last pass is never counted.
+A sample adds at most 288 at ``L = 4`` (32 logits and 256 expert outputs).
+
+``OUTPUT_SATURATIONS`` counts the task output bytes whose rounded sum lies
+outside ``-128..127`` (see Combine in the specification). The sum is never
+negative, so only sums above 127 are counted, at most 128 for each sample.
+
+Both count in the core domain and are cleared by the core reset. A core
+reset in mid-sample clears them, and no value of the interrupted sample is
+counted after the reset ends. A read while a sample computes returns a count
+that includes some of that sample's values, and which of them is not
+specified. A read made after ``STATUS`` has been read with ``IDLE`` set and
+no sample waiting returns the complete count of every finished sample.
 
 Window commands
 ~~~~~~~~~~~~~~~

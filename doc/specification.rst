@@ -132,6 +132,23 @@ Combine
 ``rhe(v, 8)`` is ``v / 256`` with round half to even as above. The sum is
 never negative, so the output byte lies in ``0..127``.
 
+Saturation counts
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 counts clipped values in two registers (see the interface
+specification, section Saturation counters). A requantizer value counts when
+its rounded quotient ``q + c`` lies outside ``-128..127``, where ``q`` is
+the floor quotient and ``c`` the round-half-to-even increment of Requantize.
+This differs from the clamp of the 1.0 requantizer in two cases, both in
+range and not counted: a floor quotient of 127 that does not round up, which
+the clamp selects anyway, and a floor quotient of -129 that rounds to -128.
+Only values that reach the softmax or the reducers count: every gate logit,
+and every expert output ``o < 32``. An expert output below -128 counts,
+although ReLU then gives 0.
+
+An output byte counts when ``rhe(sum over e of g[t][e] * y[e][o], 8)``
+exceeds 127. The sum is never negative, so no output byte is clipped below.
+
 Output beat
 ~~~~~~~~~~~
 
