@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include tb/checks.mk
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower
