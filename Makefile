@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tb/checks.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower
