@@ -3,6 +3,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tb/checks.mk
 include eco/eco.mk
+include eco/bench.mk
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower
