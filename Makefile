@@ -4,6 +4,7 @@ include flow/handoff.mk
 include tb/checks.mk
 include eco/eco.mk
 include eco/bench.mk
+include flow/eco.mk
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower
