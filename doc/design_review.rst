@@ -5,7 +5,9 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. Each worked concrete cases through it for
 one kind of failure: ordinary operation, behaviour at limits, errors and mode
 changes, and the area, timing and power budgets. A second review of the plan
-and the requirements added cases C1 to C4. Every case below held against the
+and the requirements added cases C1 to C4. The plan of release 1.1, the
+saturation counters made as an ECO, was reviewed in the same way against
+the 1.0 documents and added cases E1 to E3. Every case below held against the
 plan, and the plan was changed. The last column names the bench run,
 assertion or layout run that shows each case.
 
@@ -129,3 +131,37 @@ assertion or layout run that shows each case.
      - Port ready and valid flops are reset while the port or its
        registered copy is low, and are never behind a clock gate.
      - runs ``core_reset`` and ``axi_reset`` with single-edge pulses
+   * - E1
+     - The requantizer clamps a floor quotient of 127 whether or not it
+       rounds up. With gate weight 1, feature 127, scale 1 and shift 0 the
+       logit is 127 and in range, yet a flag taken from the clamp select
+       counts it. A quotient of -129 that rounds to -128 is flagged the same
+       way.
+     - high
+     - A value counts when its rounded quotient lies outside ``-128..127``,
+       defined apart from the clamp select.
+     - 1.1 bench run ``saturation`` (127 with and without round-up, -128,
+       -129 rounding to -128, expert outputs far below -128), broken copy
+       ``clamp_select`` of ``make eco-bench-test``
+   * - E2
+     - A one-cycle core reset clears the counters while a flag raised just
+       before it is copied and added after it. A flag flop without reset
+       behind a requantizer gate that closes after the reset keeps a 1, and
+       the counter adds one in every cycle while the tower is held.
+     - high
+     - Every new flop is reset by the registered core reset at the same
+       edge, and the flags are one-cycle pulses qualified by their stage's
+       valid.
+     - 1.1 bench run ``core_reset`` (one- and two-edge resets on saturating
+       samples, both counters read in the first access after each reset),
+       reset values of the new flops in ``make eco-gate-rules``
+   * - E3
+     - At ``L = 3`` the last pass sequences lane 2 (output 32), which the
+       output filter drops, but its value can clip and a flag taken before
+       the filter counts it.
+     - medium
+     - A requantizer flag is qualified by the filter that passes a value to
+       the reducers or the softmax.
+     - 1.1 lanes bench at ``L = 3`` with every expert weight at 127
+       (``make eco-lanes``), broken copy ``no_filter`` of
+       ``make eco-bench-test``
