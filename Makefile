@@ -4,6 +4,7 @@ include flow/handoff.mk
 include tb/checks.mk
 include eco/eco.mk
 include eco/bench.mk
+include flow/eco_signoff.mk
 include flow/eco.mk
 
 .DEFAULT_GOAL := all
@@ -158,6 +159,7 @@ ci: tools-check
 	@command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
 	$(PYTHON) scripts/check_design_lists.py
 	$(MAKE) signoff-ci model flow-place flow-logs equiv early flow-check flow-check-test
+	$(MAKE) mutant-kills eco-src-test eco-design-check eco-model eco-gate-rules eco-signoff-ci
 
 clean:
 	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)

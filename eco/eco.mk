@@ -13,7 +13,7 @@ eco_copied := rtl tb model scripts tests tools constraints flow eco design.json 
 eco_inputs = $(shell find $(eco_copied) -type f ! -path '*/__pycache__/*' ! -name '*.pyc' \
   ! -path eco/design.json | LC_ALL=C sort)
 
-.PHONY: eco-src eco-src-test eco-design eco-design-check eco-sim eco-lanes eco-xcheck eco-gate-rules eco-synth eco-equiv-synth
+.PHONY: eco-src eco-src-test eco-design eco-design-check eco-sim eco-lanes eco-xcheck eco-gate-rules eco-model eco-synth eco-equiv-synth
 
 # The temporary file has the shell's process number, so that two make runs
 # that hash at once do not take each other's file.
@@ -65,7 +65,7 @@ eco-src-test: $(ECO_SRC)/patches.txt
 # RUNS IN THE COPY
 # The reset value checker of the copy is the one that the generator writes for
 # the patched RTL, so the gate rule build also fails when the patch is stale.
-eco-sim eco-lanes eco-xcheck eco-gate-rules: eco-%: $(ECO_SRC)/patches.txt
+eco-sim eco-lanes eco-xcheck eco-gate-rules eco-model: eco-%: $(ECO_SRC)/patches.txt
 	$(MAKE) -C $(ECO_SRC) $*
 
 eco-equiv-synth: $(ECO_SRC)/patches.txt
