@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include tests/proofs/proofs.mk
 include tb/checks.mk
 include eco/eco.mk
 include eco/bench.mk

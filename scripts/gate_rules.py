@@ -81,7 +81,7 @@ class Benches:
         self.args = args
         self.folder = pathlib.Path(folder)
         self.rtl_lists = rtl_lists
-        self.checkers = ["tb/clock_gate_rules.sv", args.reset_values]
+        self.checkers = ["tb/clock_gate_rules.sv", "tb/mutant_assumptions.sv", args.reset_values]
 
     def build(self, bench):
         if bench == "main":
