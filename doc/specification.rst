@@ -491,33 +491,230 @@ Verification
 ------------
 
 The bench is self-checking against the reference model and runs seven tests
-(``design.json``). Its port checker holds the handshakes, the reset
-behavior, the sample schedule, ``CONTROL.HOLD`` and the buffer occupancy at
-the ports, armed after the first reset of each domain, so the sign-off's
-netlist runs from random and all-ones starts carry these checks too. The RTL
-assertions on the sample buffer, the gates and the sequencer wait until the
-registered reset has been low once.
+(``design.json``), and eight in release 1.1, which adds the run
+``saturation``. Its port checker holds the handshakes, the reset behavior,
+the sample schedule, ``CONTROL.HOLD`` and the buffer occupancy at the ports,
+armed after the first reset of each domain, so the sign-off's netlist runs
+from random and all-ones starts carry these checks too. The RTL assertions
+on the sample buffer, the gates and the sequencer wait until the registered
+reset has been low once.
 
-The sign-off's mutant draw leaves five survivors, which stay as misses:
+Clock gate rules
+~~~~~~~~~~~~~~~~
 
-======  ====================================================  ================================================
-Mutant  Change                                                Why no port shows it
-======  ====================================================  ================================================
-1       Group 5's lane clock enable loses ``valid_1``         The enable still holds ``mac_valid``, so every
-                                                              edge that carries data still comes
-6       The softmax clock gate is held open                   The extra edges come while every task is idle,
-                                                              and a start reloads the count
-28      Group 1's index counts on after a sequence            Only bubbles change, and group 1 is read only
-                                                              while group 0 is valid
-102     Group 3 captures without ``valid_2``                  A stale capture after a short reset is never
-                                                              sent and is cleared before the next sample
-112     Group 5's requantizer gate loses its reset term       The requantizer only holds reset values when
-                                                              idle, and the next capture overwrites them
-======  ====================================================  ================================================
+Every ``clock_gate`` instance has a rule for its enable. The enable must be
+high in every cycle in which a register behind the gate loads a new value,
+and, where any flop behind the gate has a reset, in every cycle in which the
+registered core reset ``rst_q_n`` is low. It must be low in every cycle in
+which its unit is idle, so that a gate held open is caught. In the cycles
+that neither list names the enable is free. At ``L = 4`` the block has 45
+gates and below ``L = 4`` another 8 for the gate-only units.
 
-Each reason was tested by simulation, not proved. The five mutants, run in
-lockstep with the RTL over the seven bench tests and a sweep of short core
-resets at every offset of a sample (452,314 cycles from a zero start),
-changed no output port in any cycle, although each changed its own net. A
-proof of each against the RTL with the equivalence checker ran out of its
-budget without an answer, so ``make equiv-mutants`` fails.
+The rules are checked in the RTL simulation only, by checkers that are bound
+to the module holding each gate (``tb/clock_gate_rules.sv``). Each checker
+reads the gate's ``enable`` pin and the signals of the module that holds it.
+The enable is sampled at the rising edge of ``clk``, which is the value the
+gate's latch holds for that edge. The checks are armed once ``rst_q_n`` has
+been low, because every register may start at 1. A checker bound to
+``clock_gate`` itself fails the run if a gate has no rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 20 22
+
+   * - Gate (bound to)
+     - Clocked registers
+     - Must be high
+     - Must be low
+     - Reason
+   * - ``g_group[e].u_group.u_lane_gate`` (``expert_group``)
+     - ``valid_1``, ``valid_2`` (reset), ``first``, ``last`` and ``gate``
+       strobes, and each lane's weight, feature, product and accumulator
+     - ``mac_valid``, ``valid_1`` or ``valid_2``, or ``rst_q_n`` low
+     - out of reset with ``lanes_active``, ``mac_valid``, ``valid_1`` and
+       ``valid_2`` low
+     - Operands load at ``mac_valid``, the product at ``valid_1`` and the
+       sum at ``valid_2``. ``lanes_active`` may open the gate one cycle
+       before ``mac_valid``.
+   * - ``g_group[e].u_group.u_result_gate`` (``expert_group``)
+     - result register of every lane and gate-only unit (no reset)
+     - ``valid_2 & last_2``, the last sum of a phase
+     - every other cycle
+     - The requantizer reads the results in the four cycles after the phase
+       end, so they must hold until the next one.
+   * - ``g_group[e].u_group.u_requant_gate`` (``expert_group``)
+     - ``sequencing``, ``index``, ``phase_gate`` and the requantizer's three
+       valid flops (reset), its tags, products, quotient and output
+     - a phase end, ``sequencing`` or a requantizer valid, or ``rst_q_n``
+       low
+     - out of reset with none of these
+     - Four values enter after each phase end and take three stages to
+       leave.
+   * - ``g_group[e].u_group.g_gate_units.u_unit_gate``, ``L < 4``
+       (``expert_group``)
+     - weight, feature, product and accumulator of the gate-only units (no
+       reset)
+     - ``mac_valid & mac_gate``, ``valid_1 & gate_1`` or
+       ``valid_2 & gate_2``
+     - every other cycle
+     - The units work only in the gate phase.
+   * - ``u_softmax.u_softmax_gate`` (``gate_softmax``)
+     - ``finished``, ``gates_done`` and each task's ``state``, ``valid_1``
+       and ``valid_2`` (reset), its count, sum, remainder, reciprocal and
+       scale pipeline
+     - ``logit_valid``, a task not idle or with a valid in its scale
+       pipeline, ``gates_done``, or ``rst_q_n`` low
+     - out of reset with none of these and ``finished`` zero
+     - The softmax works for about 40 cycles after the gate logits of a
+       sample. A partial completion mask may keep the gate open.
+   * - ``u_softmax.g_task[t].u_task.u_capture_gate`` (``gate_softmax``)
+     - ``logits``, ``maximum`` (no reset)
+     - ``logit_valid`` with ``logit_task`` equal to ``t``
+     - every other cycle
+     - The sum reads the captured logits for nine cycles. The gate is fed
+       by the softmax gate's clock.
+   * - ``u_softmax.g_task[t].u_task.u_gates_gate`` (``gate_softmax``)
+     - ``gates`` (no reset)
+     - the task's ``valid_2``, a gate byte is ready
+     - every other cycle
+     - The reducers read the gates through the whole sample.
+   * - ``g_task[t].u_reducer.u_reducer_gate`` (``task_reducer``)
+     - ``valid_1``, ``out_valid`` (reset), products and ``out_data``
+     - ``in_valid``, ``valid_1`` or ``out_valid``, or ``rst_q_n`` low
+     - out of reset with none of these
+     - Two stages follow each pass result.
+   * - ``u_intake.u_input_gate`` (``sample_intake``)
+     - ``input_beat`` (no reset)
+     - an accepted beat that is marked first or completes a sample
+     - no accepted beat
+     - The register is read by the four buffer writes after the beat. A
+       beat dropped for framing may load it.
+   * - ``u_task_output.g_section[k].u_output_gate`` (``task_output``)
+     - ``word_0`` and ``task_out_task``, ``word_1``, ``word_2``,
+       ``word_3_low``, ``word_3_high`` (no reset)
+     - read data of word ``k`` arrives (``load`` with ``load_word = k``),
+       for ``k = 4`` word 3 or ``bypass_load``
+     - no such word arrives, or ``task_out_valid`` is high
+     - A beat on offer must not change.
+   * - ``u_control.u_config_gate`` (``control_regs``)
+     - expert and task scales and shifts (reset)
+     - an accepted write to a scale register with a strobe in bytes 0 to 2,
+       or ``rst_q_n`` low
+     - out of reset with no accepted write to a scale register
+     - Scales must hold while samples compute. A write without strobes may
+       open the gate.
+   * - ``u_control.u_stage_gate`` (``control_regs``)
+     - ``stage`` (reset)
+     - ``stage_load`` (window read data), an accepted staging write with a
+       strobe, or ``rst_q_n`` low
+     - out of reset with neither
+     - The staging register drives the macro write data and is read back.
+
+Besides the gate rules, the expert group's checker requires ``index`` and
+``phase_gate`` to hold in every cycle out of reset with no phase end and no
+sequence running, because a sequence must start from its captured state.
+
+Reset values
+~~~~~~~~~~~~
+
+Every register that has a reset value in the RTL must hold it in the first
+cycle after its reset ends. The checker (``tb/reset_values.sv``) is
+generated from the RTL by ``scripts/reset_values.py``, which elaborates the
+RTL with Yosys and ``read_slang``, takes every flop with a synchronous reset
+whose condition is forced by a reset level, and groups the flops by clock and
+reset condition:
+
+======  ===========  =============================================  =========
+Domain  Clock        Reset while                                    Flop bits
+======  ===========  =============================================  =========
+0       ``axi_clk``  ``axi_rst_q_n`` low                            4
+1       ``axi_clk``  ``axi_rst_q_n`` or ``s_axi_aresetn`` low       41
+2       ``clk``      ``rst_q_n`` low                                884
+3       ``clk``      ``axi_rst_q_n`` or ``rst_q_n`` low             35
+4       ``clk``      ``rst_n`` or ``rst_q_n`` low                   3
+======  ===========  =============================================  =========
+
+The checker compares each register with its reset value at the first rising
+edge of its clock after the condition has been true and is false again, so a
+flop behind a gate that stayed closed through the reset is caught.
+
+The 33 flops with a constant load under a data condition (saturations, the
+ReLU and count restarts) are left out. The assertion flags ``reset_seen`` of
+the top and the sequencer have no load other than the assertions and are not
+in the list. ``make reset-values`` writes the checker again, and
+``make gate-rules`` fails if it no longer matches the RTL. With
+``GATE_RTL_LISTS`` and ``GATE_RESET_VALUES`` both targets run on a patched
+copy of the RTL.
+
+Rule build
+~~~~~~~~~~
+
+The clock gate rules and reset values are checked in a second build of the
+bench (``make gate-rules``, part of ``make ci``), which adds the bound
+checkers to the files of the bench. Sign-off's bench must not reach inside
+the design, so its own build stays free of them. The second build runs the
+seven bench runs and the lane runs at ``L = 2`` and ``L = 3``, each from a
+start state of all zeros, all ones and random values, and the four-state
+reset check from X with a core reset in mid-sample and an AXI reset in
+mid-access. In the run of ``make gate-rules`` on the release RTL all 27 runs
+passed, every rule saw both its high and its low condition (and its reset
+condition where it has one), and every reset domain was checked after at
+least 87 resets. ``make eco-gate-rules`` runs the same build on the release
+1.1 copy, whose generated checker holds the 95 new flop bits, and all 30
+runs passed. The netlist runs of sign-off cannot carry these checks, because
+the signals they read are renamed or merged by synthesis and the bench may
+not reach inside the design there either. Equivalence of the placed netlist
+with the RTL (``make equiv``) carries them to the netlist.
+
+``make gate-rules-test`` shows each check failing once, on nine broken
+copies of the RTL: a reducer gate stuck open, the lane gate without
+``valid_2``, the configuration gate without its reset term, a gate-only
+unit's gate stuck open at ``L = 2``, a clock gate with no rule, the index
+moving outside a sequence, ``HOLD`` reset to 0, the fill slot left out of
+the intake's reset branch (seen from an all-ones start, and as X in the
+four-state run) and an AXI read response reset to SLVERR.
+
+Surviving mutants of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant draw on the 1.0 RTL leaves five mutants that no run
+of the sign-off's bench catches. Each is kept as a patch in
+``tests/cases/mutants``. Four are caught by the rule build and one is
+proved redundant:
+
+======  ===============================================  =============================================
+Mutant  Change                                           Outcome
+======  ===============================================  =============================================
+1       Group 5's lane clock enable loses ``valid_1``    proved redundant (``make mutant-proofs``,
+                                                         proofs ``sequencer_001`` and ``mutant_001``)
+6       The softmax clock gate is held open              killed by the softmax gate's low rule, in 7
+                                                         of 7 runs (``make mutant-kills``)
+28      Group 1's index counts on after a sequence       killed by the hold rule of the index, in 7 of
+                                                         7 runs, and proved invisible at what the
+                                                         tower reads (proof ``mutant_028``)
+102     Group 3 captures without ``valid_2``             killed by group 3's result gate low rule
+                                                         after a short core reset, in run
+                                                         ``core_reset``, and proved invisible at what
+                                                         the tower reads (proof ``mutant_102``)
+112     Group 5's requantizer gate loses its reset term  killed by the gate's reset rule in 7 of 7
+                                                         runs, and by the reset value of
+                                                         ``phase_gate`` in the four-state run
+======  ===============================================  =============================================
+
+The proofs compare the released unit with a copy that carries the mutant's
+patch, in a miter from reset, with SymbiYosys (``tests/proofs``). Mutant 1
+needs one rule on the group's inputs: the first beat with ``mac_valid``
+after a cycle without it carries ``mac_first``. Mutant 102 needs another:
+for three cycles after a last beat, a beat with ``mac_last`` also carries
+``mac_valid``. A proof of the released sequencer shows that it holds both
+rules at every group, and ``tb/mutant_assumptions.sv`` checks them at every
+group instance in the bench runs. The ``valid_1`` term of ``lanes_active``
+in the sequencer is therefore redundant in the 1.0 RTL. It only opens a
+group's lane gate one cycle before a burst, and it is to be removed at the
+next RTL change. The terms of mutants 28 and 102 stay, because they keep a
+group's own outputs clean although the tower does not read them.
+
+The whole-tower proofs of the five mutants with the equivalence checker
+(``make equiv-mutants``) still end undecided after their budget, so that
+target fails. It is kept as the record of that attempt, and the outcomes
+above rest on ``make mutant-kills`` and ``make mutant-proofs``.
