@@ -13,3 +13,17 @@ mmoe_tower,setup_slack_ns,0.011585
 mmoe_tower,synth_cells,45972
 mmoe_tower,timed_endpoints,35498
 mmoe_tower,wire_length_um,353560
+mmoe_tower_eco,bench_cycles_per_sample,576
+mmoe_tower_eco,bench_latency_cycles,592
+mmoe_tower_eco,cell_area_um2,8048.04
+mmoe_tower_eco,core_area_um2,31199.3
+mmoe_tower_eco,die_area_um2,32757.2
+mmoe_tower_eco,excepted_endpoints,0
+mmoe_tower_eco,exceptions,2
+mmoe_tower_eco,hold_slack_ns,0.008169
+mmoe_tower_eco,period_ns,0.941
+mmoe_tower_eco,power_mw,59.2681
+mmoe_tower_eco,setup_slack_ns,0.009911
+mmoe_tower_eco,synth_cells,46266
+mmoe_tower_eco,timed_endpoints,35878
+mmoe_tower_eco,wire_length_um,371436
