@@ -13,7 +13,7 @@ ECO_DRC_SEEDS     ?= 1 2 3 4
 
 .PHONY: eco-signoff eco-signoff-ci eco-checks eco-results eco-check-scan eco-check-scan-test eco-check-reset \
   eco-check-targets eco-check-targets-test eco-check-vt eco-check-paths eco-handoff eco-handoff-check eco-release-lef \
-  eco-lef-pins eco-lef-pins-test eco-drc-seeds
+  eco-lef-pins eco-lef-pins-test eco-drc-seeds eco-drc-windows
 
 # The sign-off command on the ECO database, then the project's own checks on it
 eco-signoff: eco-flow
@@ -190,12 +190,19 @@ endef
 export eco_drc_windows
 
 eco-drc-seeds:
-	@mkdir -p $(ECO_CHECKS) $(ECO_SIGNOFF_RUNS)
-	@rm -f $(ECO_CHECKS)/drc_seeds.txt
+	@mkdir -p $(ECO_SIGNOFF_RUNS)
 	@failed=0; for seed in $(ECO_DRC_SEEDS); do \
-	  out=$(ECO_SIGNOFF_RUNS)/drc_seed_$$seed; \
-	  echo "drc with seed $$seed in $$out"; \
-	  $(ECO_SIGNOFF) --only drc --seed $$seed --out $$out > $$out.log 2>&1 || failed=1; \
-	  { echo "SEED $$seed"; tail -n 1 $$out.log; \
-	    $(KLAYOUT_PYTHON) -c "$$eco_drc_windows" $$out || failed=1; echo; } >> $(ECO_CHECKS)/drc_seeds.txt; \
-	done; cat $(ECO_CHECKS)/drc_seeds.txt; exit $$failed
+	  echo "drc with seed $$seed in $(ECO_SIGNOFF_RUNS)/drc_seed_$$seed"; \
+	  $(ECO_SIGNOFF) --only drc --seed $$seed --out $(ECO_SIGNOFF_RUNS)/drc_seed_$$seed \
+	    > $(ECO_SIGNOFF_RUNS)/drc_seed_$$seed.log 2>&1 || failed=1; \
+	  tail -n 1 $(ECO_SIGNOFF_RUNS)/drc_seed_$$seed.log; \
+	done; $(MAKE) --no-print-directory eco-drc-windows && exit $$failed
+
+# The verdict and windows of each seed's run, from its report and window files
+eco-drc-windows:
+	@mkdir -p $(ECO_CHECKS)
+	@rm -f $(ECO_CHECKS)/drc_seeds.txt
+	@for seed in $(ECO_DRC_SEEDS); do \
+	  { echo "SEED $$seed"; $(KLAYOUT_PYTHON) -c "$$eco_drc_windows" $(ECO_SIGNOFF_RUNS)/drc_seed_$$seed || exit 1; echo; } \
+	    >> $(ECO_CHECKS)/drc_seeds.txt || { cat $(ECO_CHECKS)/drc_seeds.txt; exit 1; }; \
+	done; cat $(ECO_CHECKS)/drc_seeds.txt
