@@ -31,7 +31,7 @@ eco-checks: eco-check-scan eco-check-scan-test eco-check-reset eco-check-targets
 ECO_RESULTS := $(ECO_CHECKS)/results
 eco_final_files := odb def v spef gds
 
-eco-results:
+eco-results: eco-flow
 	@mkdir -p $(ECO_RESULTS)/reports
 	@for suffix in $(eco_final_files); do \
 	  test -s $(ECO_FINAL_STEM).$$suffix || { echo "FAIL: $(ECO_FINAL_STEM).$$suffix is missing"; exit 1; }; \
