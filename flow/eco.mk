@@ -113,7 +113,7 @@ $(eco_results)/check_test/check.rpt: $(eco_results)/eco_1_import.odb
 	@echo "ECO CHECK TEST PASS: the import without one reconnection was refused"
 
 # TARGETS
-.PHONY: eco-flow eco-plan eco-baseline eco-import eco-scan eco-place eco-repair eco-route eco-final eco-check-test eco-flow-clean
+.PHONY: eco-picture eco-flow eco-plan eco-baseline eco-import eco-scan eco-place eco-repair eco-route eco-final eco-check-test eco-flow-clean
 
 eco-plan: $(eco_results)/plan/edits.tsv
 eco-baseline: $(eco_results)/eco_0_baseline.slack
@@ -128,3 +128,9 @@ eco-check-test: $(eco_results)/check_test/check.rpt
 
 eco-flow-clean:
 	rm -rf $(eco_results)
+
+# PICTURE
+# The ECO layout with the cells that 1.0 does not have drawn in white
+eco-picture: $(eco_results)/eco_final.def
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(eco_results)/eco_final.def doc/images/eco_1.1.png \
+	  --since $(FLOW_RESULTS)/8_final.def $(addprefix --lef ,$(flow_lefs))

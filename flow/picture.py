@@ -14,6 +14,7 @@ KINDS = {
     "tap": 0x505050,
     "flop": 0xe0a040,
     "macro": 0x60c060,
+    "new": 0xffffff,
 }
 
 
@@ -37,7 +38,17 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--width", type=int, default=820)
+    parser.add_argument("--since", help="DEF of an earlier layout: logic cells not in it are drawn in white")
     args = parser.parse_args()
+
+    # Instances of the earlier layout, by name, from its COMPONENTS section
+    earlier = None
+    if args.since:
+        text = Path(args.since).read_text()
+        section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+        earlier = {line.split()[1].replace("\\", "") for line in section.splitlines() if line.lstrip().startswith("- ")}
+        if not earlier:
+            raise SystemExit(f"no components in {args.since}")
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -54,8 +65,16 @@ def main():
 
     # One layer per kind, filled with the instance boxes
     layers = {kind: layout.layer(db.LayerInfo(201 + index, 0, kind)) for index, kind in enumerate(KINDS)}
+    new_cells = 0
     for inst in top.each_inst():
-        top.shapes(layers[kind_of(inst.cell.name, inst.property("name") or "")]).insert(inst.bbox())
+        name = inst.property("name") or ""
+        kind = kind_of(inst.cell.name, name)
+        if earlier is not None and name and kind not in ("fill", "tap", "macro") and name.replace("\\", "") not in earlier:
+            kind = "new"
+            new_cells += 1
+        top.shapes(layers[kind]).insert(inst.bbox())
+    if earlier is not None:
+        print(f"{new_cells} logic cells not in {args.since}")
     top.shapes(layers["die"]).insert(top.bbox())
 
     view = lay.LayoutView()
