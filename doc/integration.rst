@@ -201,6 +201,46 @@ also holds 20 via cells with generic names (such as ``VIA_VIA12``) that a
 chip stream is likely to repeat with other contents, so the merge must rename
 them on a clash.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation counters ``REQUANT_SATURATIONS`` (0x0024)
+and ``OUTPUT_SATURATIONS`` (0x0028) as an ECO on the 1.0 layout. The chip
+sees no pin change: the 1.1 abstract has the same 678 pins as that of 1.0,
+in name, order, layer and shape (``make eco-lef-pins``), and the outline is
+the same. What changes for the chip:
+
+* Software can read the two registers, where 1.0 answers SLVERR. Their
+  meaning and read rules are in the interface specification, section
+  Saturation counters.
+* The scan chains hold 515 to 517 flops (8,270 in all), so the test
+  patterns of 1.0 do not fit 1.1. Chain 6 still passes from ``axi_clk`` to
+  ``clk`` once, through the lockup latch ``scan_lockup_6``.
+* The timing views change a little. The mean ``clk`` insertion rose by
+  2.7 ps in the ECO stage's own report, and the worst setup and hold slack
+  are +9.9 ps and +8.2 ps in the release run of 1.1 (see the README).
+* The rebuilt read path of the control registers takes the margin of the
+  ``axi_clk`` to ``clk`` crossing at SS from 79.6 ps down to 27.8 ps
+  (``make eco-check-paths``). The skew that the chip may allow between the
+  two clock pins is therefore smaller in 1.1:
+
+  ==========================  ==========  =========
+  Direction                   Setup, SS   Hold, FF
+  ==========================  ==========  =========
+  ``clk`` to ``axi_clk``      234.1 ps    14.9 ps
+  ``axi_clk`` to ``clk``      27.8 ps     34.4 ps
+  ==========================  ==========  =========
+
+  With ``axi_clk`` late, skew must stay under 14.9 ps at FF and under
+  27.8 ps at SS. With ``clk`` late, it must stay under 34.4 ps at FF.
+* Workload power at TT is 59.3 mW against 59.1 mW, an estimate as before.
+
+``make eco-handoff`` writes the 1.1 hand-off set into
+``build/eco/handoff`` with the same files as above, from the ECO database,
+and ``make eco-handoff-check`` checks it as ``make handoff-check`` checks
+that of 1.0, and compares its pins with a 1.0 abstract written again from
+the 1.0 database.
+
 Known limits and estimates
 --------------------------
 

@@ -163,3 +163,59 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 7937.9
+   * - eco-01, first complete release 1.1 ECO (eco_saturation_counters)
+     - GDS
+     - -126
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-02, second ECO run (eco_saturation_counters)
+     - GDS
+     - -92
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-03, SLVT start for copied gates, high repair effort, resized cells kept in place (eco_saturation_counters)
+     - GDS
+     - 6.9
+     - 0.0
+     - 9.2
+     - -
+     - 0
+     - 8048.0
+   * - signoff-eco-01, whole sign-off of eco-03, cell goal at 588 and no record (eco_saturation_counters)
+     - sign-off FAIL
+     - 9.9
+     - 0.0
+     - 8.2
+     - -
+     - 0
+     - 8048.0
+   * - signoff-06, release 1.0 from a clean clone again, release bars (release_1.1)
+     - sign-off PASS
+     - 11.6
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 7937.9
+   * - signoff-eco-02, release 1.1 figures recorded in signoff.csv (release_1.1)
+     - sign-off PASS
+     - 9.9
+     - 0.0
+     - 8.2
+     - -
+     - 0
+     - 8048.0
+   * - signoff-eco-03, release 1.1 from the same clone, release bars (release_1.1)
+     - sign-off PASS
+     - 9.9
+     - 0.0
+     - 8.2
+     - -
+     - 0
+     - 8048.0
