@@ -1,0 +1,67 @@
+# Functional mode. Times in ps, loads in fF.
+
+# CLOCKS
+# axi_clk rises with every second clk edge, so crossings are timed at one clk period.
+create_clock -name clk -period 888 [get_ports clk]
+create_clock -name axi_clk -period 1776 -waveform {0 888} [get_ports axi_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The memories have a typical view only, so they carry a wider margin.
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# SAMPLE-IN STREAM
+set sample_inputs [get_ports {sample_in_data[*] sample_in_first sample_in_valid}]
+set_input_delay {*}$core_outside -max 578 $sample_inputs
+set_input_delay {*}$core_outside -min 0 $sample_inputs
+set_output_delay {*}$core_outside -max 578 [get_ports sample_in_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports sample_in_ready]
+
+# TASK-OUT STREAM
+set task_outputs [get_ports {task_out_data[*] task_out_task[*] task_out_valid}]
+set_input_delay {*}$core_outside -max 402 [get_ports task_out_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports task_out_ready]
+set_output_delay {*}$core_outside -max 402 $task_outputs
+set_output_delay {*}$core_outside -min 0 $task_outputs
+
+# AXI4-LITE
+set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr[*] s_axi_awprot[*] s_axi_awvalid
+    s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
+    s_axi_araddr[*] s_axi_arprot[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
+    s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set_input_delay {*}$axi_outside -max 888 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 888 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# RESET AND SCAN
+set core_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -max 444 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 444 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
