@@ -7,6 +7,7 @@ include eco/eco.mk
 include eco/bench.mk
 include flow/eco_signoff.mk
 include flow/eco.mk
+include flow/grade.mk
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower

@@ -126,12 +126,13 @@ def read_def(path):
             "wire_layers": wire_layers, "units": units}
 
 
-def read_setup(path):
+def read_setup(paths):
     values = {}
-    for line in Path(path).read_text().splitlines():
-        m = re.match(r"\s*set (\w+)\s+(\S+)", line)
-        if m:
-            values[m.group(1)] = m.group(2)
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            m = re.match(r"\s*set (\w+)\s+(\S+)", line)
+            if m:
+                values[m.group(1)] = m.group(2)
     return values
 
 
@@ -165,7 +166,8 @@ def pins_face(master, orient):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", help="the design's setup.tcl")
+    parser.add_argument("--setup", action="append",
+                        help="the design's setup.tcl, given again for each settings file that it reads, base first")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization of the outline")
     parser.add_argument("--density", help="write the placed density by region to this file")

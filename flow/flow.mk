@@ -8,6 +8,8 @@ FLOW_SDC       ?= constraints/mmoe_tower.func.sdc
 FLOW_MODE_SDC  ?= constraints/mmoe_tower.func.sdc constraints/mmoe_tower.shift.sdc
 FLOW_THREADS   ?= 8
 FLOW_HOOK_DIR  ?=
+FLOW_BASE_DESIGN ?=
+FLOW_SDC_SOURCES ?=
 PNR            ?= openroad -exit -no_init
 PYTHON         ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -17,7 +19,10 @@ flow_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(FLOW_RESULTS) \
   FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_MODE_SDC="$(FLOW_MODE_SDC)" \
   FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOK_DIR=$(FLOW_HOOK_DIR)
 flow_hooks = $(if $(FLOW_HOOK_DIR),$(wildcard $(FLOW_HOOK_DIR)/*.tcl))
-flow_common = $(FLOW_DIR)/lib/common.tcl $(flow_design_dir)/setup.tcl $(FLOW_SDC) $(flow_hooks)
+# A design that reads another's settings hashes them too, as a flow SDC hashes the files it sources
+flow_design_settings = $(flow_design_dir)/setup.tcl \
+  $(if $(FLOW_BASE_DESIGN),$(sort $(wildcard $(FLOW_DIR)/$(FLOW_BASE_DESIGN)/*.tcl)))
+flow_common = $(FLOW_DIR)/lib/common.tcl $(flow_design_settings) $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(flow_hooks)
 
 flow_platform = $(FLOW_HOME)/platforms/asap7
 flow_lefs = $(flow_platform)/lef/asap7_tech_1x_201209.lef \

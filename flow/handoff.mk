@@ -17,7 +17,7 @@ handoff_sdc_files = $(foreach case,$(handoff_cases),$(handoff_name)_$(case).sdc)
 handoff_files = $(addprefix $(handoff_name),.gds .lef .v .spef) \
   $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).lib) $(handoff_sdc_files) $(HANDOFF_DIR)/views.txt
 handoff_inputs = $(HANDOFF_RESULTS)/8_final.odb $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/common.tcl \
-  $(flow_design_dir)/setup.tcl
+  $(flow_design_settings)
 handoff_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(HANDOFF_RESULTS) \
   FLOW_SDC=$(HANDOFF_DIR)/logs/views.sdc FLOW_THREADS=$(HANDOFF_THREADS)
 
@@ -49,7 +49,7 @@ $(handoff_name).spef: $(HANDOFF_RESULTS)/8_final.spef
 # check compares with those of the plain file.
 $(handoff_sdc_files): $(handoff_name)_%.sdc: $(HANDOFF_RESULTS)/8_final.v $(HANDOFF_RESULTS)/8_final.spef \
     $(FLOW_DIR)/lib/handoff_sdc.tcl $(FLOW_DIR)/lib/handoff_slacks.tcl $(FLOW_DIR)/lib/common.tcl \
-    $(flow_design_dir)/setup.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(FLOW_DESIGN).$(mode).sdc)
+    $(flow_design_settings) $(foreach mode,$(HANDOFF_MODES),constraints/$(FLOW_DESIGN).$(mode).sdc)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "hand-off constraints $*"
 	@HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \

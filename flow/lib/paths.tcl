@@ -16,7 +16,12 @@ read_verilog $results/8_final.v
 link_design $design
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc [file normalize constraints/$design.$mode.sdc]
+# A speed grade has constraints of its own beside the release's
+set sdc_stem constraints/$design
+if {[info exists ::env(PATHS_SDC_STEM)]} {
+  set sdc_stem $::env(PATHS_SDC_STEM)
+}
+read_sdc [file normalize $sdc_stem.$mode.sdc]
 
 # INTERFACES
 set sample_in [get_ports {sample_in_data[*] sample_in_first sample_in_valid}]

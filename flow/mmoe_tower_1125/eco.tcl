@@ -1,0 +1,1 @@
+source $base_design_dir/eco.tcl
