@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--width", type=int, default=820)
     parser.add_argument("--since", help="DEF of an earlier layout: logic cells not in it are drawn in white")
+    parser.add_argument("--mark", help="instance name prefix, such as u_control.: its cells are drawn in white")
     args = parser.parse_args()
 
     # Instances of the earlier layout, by name, from its COMPONENTS section
@@ -72,9 +73,16 @@ def main():
         if earlier is not None and name and kind not in ("fill", "tap", "macro") and name.replace("\\", "") not in earlier:
             kind = "new"
             new_cells += 1
+        if args.mark and name.replace("\\", "").startswith(args.mark) and kind not in ("fill", "tap", "macro"):
+            kind = "new"
+            new_cells += 1
         top.shapes(layers[kind]).insert(inst.bbox())
     if earlier is not None:
         print(f"{new_cells} logic cells not in {args.since}")
+    if args.mark:
+        print(f"{new_cells} cells marked")
+        if new_cells == 0:
+            raise SystemExit(f"no instance name starts with {args.mark}")
     top.shapes(layers["die"]).insert(top.bbox())
 
     view = lay.LayoutView()
