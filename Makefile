@@ -162,6 +162,7 @@ ci: tools-check
 	$(PYTHON) scripts/check_design_lists.py
 	$(MAKE) signoff-ci model flow-place flow-logs equiv early flow-check flow-check-test
 	$(MAKE) mutant-kills eco-src-test eco-design-check eco-model eco-gate-rules eco-signoff-ci
+	$(MAKE) grade-design-check grade-signoff-ci grade-place-check grade-early
 
 clean:
 	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)

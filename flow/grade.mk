@@ -21,7 +21,7 @@ GRADE_CHECKS      := $(GRADE_DIR)/checks
 GRADE_HANDOFF     := $(GRADE_DIR)/handoff
 
 .PHONY: grade-design grade-design-check grade-synth grade-floorplan grade-place grade-cts grade-groute grade-route \
-  grade-flow grade-early grade-signoff grade-signoff-ci grade-checks grade-check-scan grade-check-scan-test \
+  grade-flow grade-early grade-place-check grade-signoff grade-signoff-ci grade-checks grade-check-scan grade-check-scan-test \
   grade-check-reset grade-check-targets grade-check-targets-test grade-check-vt grade-check-paths grade-check-overflow \
   grade-handoff grade-handoff-check grade-lef-pins grade-lef-pins-test grade-picture
 
@@ -79,9 +79,17 @@ grade-flow: $(GRADE_NETLIST)
 grade-early: grade-place
 	$(GRADE_SIGNOFF) --early $(GRADE_RESULTS)/3_detail.def --out $(GRADE_SIGNOFF_RUNS)/early
 
+# The placed layout's logs and its floorplan and scan targets
+grade-place-check: grade-place
+	$(PYTHON) scripts/check_flow_logs.py $(GRADE_RESULTS)
+	@mkdir -p $(GRADE_CHECKS)
+	$(PYTHON) $(FLOW_DIR)/check_targets.py --def $(GRADE_RESULTS)/3_detail.def $(grade_check_args) \
+	  --density $(GRADE_CHECKS)/place_density.csv
+
+# The control registers, scales and shifts among them, are drawn in white
 grade-picture: grade-flow
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/picture.py $(GRADE_RESULTS)/8_final.def doc/images/grade_1125.png \
-	  $(addprefix --lef ,$(flow_lefs))
+	  --mark u_control. $(addprefix --lef ,$(flow_lefs))
 
 # SIGN-OFF
 # The sign-off command on the grade's layout, then the project's own checks on it
@@ -147,8 +155,8 @@ grade-check-paths: $(grade_paths_reports)
 	  status=$$?; cat $(GRADE_CHECKS)/paths/summary.txt; exit $$status
 
 # HAND-OFF
-grade_handoff_make = $(MAKE) --no-print-directory FLOW_DESIGN=$(GRADE) FLOW_BASE_DESIGN=$(FLOW_DESIGN) \
-  FLOW_RESULTS=$(GRADE_RESULTS) HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_RESULTS=$(GRADE_RESULTS)
+grade_handoff_make = $(grade_flow_make) HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_RESULTS=$(GRADE_RESULTS) \
+  HANDOFF_TOP=$(FLOW_DESIGN)
 
 grade-handoff: grade-flow
 	$(grade_handoff_make) handoff

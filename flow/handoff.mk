@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
 
 HANDOFF_DIR     ?= build/handoff
+# A speed grade names its files after itself and keeps the block's cell name
+HANDOFF_TOP     ?= $(FLOW_DESIGN)
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_THREADS ?= 4
 HANDOFF_CLOCKS  ?= clk axi_clk
@@ -111,11 +113,11 @@ $(HANDOFF_DIR)/check/access.log: $(handoff_name).lef $(FLOW_DIR)/lib/handoff_acc
 
 handoff: $(handoff_files)
 
-handoff_check_args = --top $(FLOW_DESIGN) --netlist $(handoff_name).v --lef $(handoff_name).lef \
+handoff_check_args = --top $(HANDOFF_TOP) --netlist $(handoff_name).v --lef $(handoff_name).lef \
   --slow $(handoff_name)_ss.lib --fast $(handoff_name)_ff.lib --views $(HANDOFF_DIR)/views.txt \
   --def $(HANDOFF_RESULTS)/8_final.def \
   $(foreach edge,$(HANDOFF_EDGES),--edge '$(edge)') $(addprefix --clock ,$(HANDOFF_CLOCKS))
-handoff_gds_args = --top $(FLOW_DESIGN) --gds $(handoff_name).gds --lef $(handoff_name).lef \
+handoff_gds_args = --top $(HANDOFF_TOP) --gds $(handoff_name).gds --lef $(handoff_name).lef \
   --tech $(flow_platform)/KLayout/asap7.lyt $(addprefix --macro ,$(HANDOFF_MACROS))
 handoff_sdc_args = $(foreach case,$(handoff_cases),--case $(case) $(handoff_name)_$(case).sdc \
   $(HANDOFF_DIR)/check/$(case).log $(HANDOFF_DIR)/logs/$(case).project.slacks $(HANDOFF_DIR)/check/$(case).slacks) \
