@@ -31,7 +31,7 @@ update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   signoff-ci flow-logs clean stamp-force
 .DELETE_ON_ERROR:
 
-all: handoff eco-handoff
+all: handoff eco-handoff grade-handoff
 
 stamp-force:
 

@@ -136,21 +136,26 @@ eco_lef_fault_layer = perl -pe 'if (!$$done && /^\s+LAYER M5 ;/) { s/M5/M4/; $$d
 eco_lef_fault_name = perl -pe 's/^(  (PIN|END) )clk$$/$${1}clk_core/'
 eco_lef_fault_order = perl -0pe 's/(  PIN (\S+)\n.*?\n  END \2\n)(  PIN (\S+)\n.*?\n  END \4\n)/$$3$$1/s'
 
+# $(call lef_pins_test,REFERENCE,LEF,WORK_DIR): each broken copy of LEF must fail the comparison
+define lef_pins_test
+@mkdir -p $(3)
+@for fault in $(eco_lef_faults); do \
+  case $$fault in \
+    shape) $(eco_lef_fault_shape) ;; layer) $(eco_lef_fault_layer) ;; \
+    name) $(eco_lef_fault_name) ;; order) $(eco_lef_fault_order) ;; \
+  esac < $(2) > $(3)/broken_$$fault.lef; \
+  if cmp -s $(2) $(3)/broken_$$fault.lef; then \
+    echo "FAIL: the $$fault fault left the abstract unchanged"; exit 1; fi; \
+  if ( $(call compare_lef_pins,$(1),$(3)/broken_$$fault.lef,$(3)/$$fault) ) \
+      > $(3)/$$fault.log 2>&1 || ! grep -q "^FAIL: the pins" $(3)/$$fault.log; then \
+    cat $(3)/$$fault.log; echo "FAIL: the $$fault fault was not caught"; exit 1; fi; \
+  echo "caught $$fault: $$(diff $(3)/$$fault.reference $(3)/$$fault.pins | grep -c '^[<>]') lines differ"; \
+done
+@echo "LEF PIN SELF-TEST PASS: $(words $(eco_lef_faults)) broken copies caught"
+endef
+
 eco-lef-pins-test: eco-handoff eco-release-lef
-	@mkdir -p $(ECO_CHECKS)/lef_pins
-	@for fault in $(eco_lef_faults); do \
-	  case $$fault in \
-	    shape) $(eco_lef_fault_shape) ;; layer) $(eco_lef_fault_layer) ;; \
-	    name) $(eco_lef_fault_name) ;; order) $(eco_lef_fault_order) ;; \
-	  esac < $(ECO_HANDOFF)/$(FLOW_DESIGN).lef > $(ECO_CHECKS)/lef_pins/broken_$$fault.lef; \
-	  if cmp -s $(ECO_HANDOFF)/$(FLOW_DESIGN).lef $(ECO_CHECKS)/lef_pins/broken_$$fault.lef; then \
-	    echo "FAIL: the $$fault fault left the abstract unchanged"; exit 1; fi; \
-	  if ( $(call compare_lef_pins,$(ECO_RELEASE_LEF),$(ECO_CHECKS)/lef_pins/broken_$$fault.lef,$(ECO_CHECKS)/lef_pins/$$fault) ) \
-	      > $(ECO_CHECKS)/lef_pins/$$fault.log 2>&1 || ! grep -q "^FAIL: the pins" $(ECO_CHECKS)/lef_pins/$$fault.log; then \
-	    cat $(ECO_CHECKS)/lef_pins/$$fault.log; echo "FAIL: the $$fault fault was not caught"; exit 1; fi; \
-	  echo "caught $$fault: $$(diff $(ECO_CHECKS)/lef_pins/$$fault.reference $(ECO_CHECKS)/lef_pins/$$fault.pins | grep -c '^[<>]') lines differ"; \
-	done
-	@echo "LEF PIN SELF-TEST PASS: $(words $(eco_lef_faults)) broken copies caught"
+	$(call lef_pins_test,$(ECO_RELEASE_LEF),$(ECO_HANDOFF)/$(FLOW_DESIGN).lef,$(ECO_CHECKS)/lef_pins)
 
 # DRC ON OTHER WINDOWS
 # The deck checks a fifth of the die's 10 um windows, drawn by the seed. Each seed

@@ -23,7 +23,7 @@ GRADE_HANDOFF     := $(GRADE_DIR)/handoff
 .PHONY: grade-design grade-design-check grade-synth grade-floorplan grade-place grade-cts grade-groute grade-route \
   grade-flow grade-early grade-place-check grade-signoff grade-signoff-ci grade-checks grade-check-scan grade-check-scan-test \
   grade-check-reset grade-check-targets grade-check-targets-test grade-check-vt grade-check-paths grade-check-overflow \
-  grade-handoff grade-handoff-check grade-lef-pins grade-lef-pins-test grade-picture
+  grade-handoff grade-handoff-check grade-release-lef grade-lef-pins grade-lef-pins-test grade-picture
 
 # DESIGN DESCRIPTION
 # Release 1.1's description with the grade's clocks and constraints. The check fails when
@@ -168,25 +168,12 @@ grade-handoff-check: grade-handoff grade-lef-pins
 # The grade's abstract must have the pins of 1.0's, M8 and M9 supply pins among them
 GRADE_RELEASE_LEF := $(GRADE_HANDOFF)/release_1.0/$(FLOW_DESIGN).lef
 
-$(GRADE_RELEASE_LEF):
-	$(MAKE) -o $(FLOW_RESULTS)/8_final.odb HANDOFF_DIR=$(GRADE_HANDOFF)/release_1.0 $@
+grade-release-lef:
+	$(MAKE) -o $(FLOW_RESULTS)/8_final.odb HANDOFF_DIR=$(GRADE_HANDOFF)/release_1.0 $(GRADE_RELEASE_LEF)
 
-grade-lef-pins: grade-handoff $(GRADE_RELEASE_LEF)
+grade-lef-pins: grade-handoff grade-release-lef
 	@mkdir -p $(GRADE_CHECKS)/lef_pins
 	@$(call compare_lef_pins,$(GRADE_RELEASE_LEF),$(GRADE_HANDOFF)/$(GRADE).lef,$(GRADE_CHECKS)/lef_pins/grade)
 
-grade-lef-pins-test: grade-handoff $(GRADE_RELEASE_LEF)
-	@mkdir -p $(GRADE_CHECKS)/lef_pins
-	@for fault in $(eco_lef_faults); do \
-	  case $$fault in \
-	    shape) $(eco_lef_fault_shape) ;; layer) $(eco_lef_fault_layer) ;; \
-	    name) $(eco_lef_fault_name) ;; order) $(eco_lef_fault_order) ;; \
-	  esac < $(GRADE_HANDOFF)/$(GRADE).lef > $(GRADE_CHECKS)/lef_pins/broken_$$fault.lef; \
-	  if cmp -s $(GRADE_HANDOFF)/$(GRADE).lef $(GRADE_CHECKS)/lef_pins/broken_$$fault.lef; then \
-	    echo "FAIL: the $$fault fault left the abstract unchanged"; exit 1; fi; \
-	  if ( $(call compare_lef_pins,$(GRADE_RELEASE_LEF),$(GRADE_CHECKS)/lef_pins/broken_$$fault.lef,$(GRADE_CHECKS)/lef_pins/$$fault) ) \
-	      > $(GRADE_CHECKS)/lef_pins/$$fault.log 2>&1 || ! grep -q "^FAIL: the pins" $(GRADE_CHECKS)/lef_pins/$$fault.log; then \
-	    cat $(GRADE_CHECKS)/lef_pins/$$fault.log; echo "FAIL: the $$fault fault was not caught"; exit 1; fi; \
-	  echo "caught $$fault: $$(diff $(GRADE_CHECKS)/lef_pins/$$fault.reference $(GRADE_CHECKS)/lef_pins/$$fault.pins | grep -c '^[<>]') lines differ"; \
-	done
-	@echo "LEF PIN SELF-TEST PASS: $(words $(eco_lef_faults)) broken copies caught"
+grade-lef-pins-test: grade-handoff grade-release-lef
+	$(call lef_pins_test,$(GRADE_RELEASE_LEF),$(GRADE_HANDOFF)/$(GRADE).lef,$(GRADE_CHECKS)/lef_pins)
