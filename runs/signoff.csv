@@ -13,6 +13,20 @@ mmoe_tower,setup_slack_ns,0.011585
 mmoe_tower,synth_cells,45972
 mmoe_tower,timed_endpoints,35498
 mmoe_tower,wire_length_um,353560
+mmoe_tower_1125,bench_cycles_per_sample,576
+mmoe_tower_1125,bench_latency_cycles,592
+mmoe_tower_1125,cell_area_um2,8145.47
+mmoe_tower_1125,core_area_um2,31199.3
+mmoe_tower_1125,die_area_um2,32757.2
+mmoe_tower_1125,excepted_endpoints,0
+mmoe_tower_1125,exceptions,2
+mmoe_tower_1125,hold_slack_ns,0.008184
+mmoe_tower_1125,period_ns,0.888
+mmoe_tower_1125,power_mw,62.9239
+mmoe_tower_1125,setup_slack_ns,0.011451
+mmoe_tower_1125,synth_cells,47201
+mmoe_tower_1125,timed_endpoints,35878
+mmoe_tower_1125,wire_length_um,354876
 mmoe_tower_eco,bench_cycles_per_sample,576
 mmoe_tower_eco,bench_latency_cycles,592
 mmoe_tower_eco,cell_area_um2,8048.04
