@@ -7,8 +7,9 @@ one kind of failure: ordinary operation, behaviour at limits, errors and mode
 changes, and the area, timing and power budgets. A second review of the plan
 and the requirements added cases C1 to C4. The plan of release 1.1, the
 saturation counters made as an ECO, was reviewed in the same way against
-the 1.0 documents and added cases E1 to E3. Every case below held against the
-plan, and the plan was changed. The last column names the bench run,
+the 1.0 documents and added cases E1 to E3, and the plan of speed grade
+1125, release 1.1's function laid out at 888 ps, added cases S1 to S5.
+Every case below held against the plan, and the plan was changed. The last column names the bench run,
 assertion or layout run that shows each case.
 
 .. list-table::
@@ -165,3 +166,59 @@ assertion or layout run that shows each case.
      - 1.1 lanes bench at ``L = 3`` with every expert weight at 127
        (``make eco-lanes``), broken copy ``no_filter`` of
        ``make eco-bench-test``
+   * - S1
+     - The scale and shift registers (252 flops) and their clock gate load
+       straight from the AXI request registers, so their inputs are
+       ``axi_clk`` to ``clk`` paths timed at one ``clk`` period. 1.0's worst
+       crossing keeps 26.6 ps at 888 ps, and moving group 0's scales 33 to
+       81 um west of the AXI front end adds wire and a gate enable with
+       65 ps of setup to it.
+     - high
+     - The scale and shift registers and their gate stay beside the AXI
+       front end. The scale products are closed inside the requantizers by
+       threshold voltage and sizing.
+     - ``axi_clk`` to ``clk`` setup at SS in ``make grade-check-paths``,
+       and ``u_control`` in white in the grade's layout picture
+       (``make grade-picture``)
+   * - S2
+     - Release 1.1 lets ``axi_clk`` arrive up to 27.8 ps late at SS. At
+       888 ps its read path has 27.8 - 53 = -25.2 ps, so a slot that is
+       legal for 1.1 fails setup with the grade, which is then no drop-in.
+     - high
+     - The crossing keeps at least 27.8 ps of setup slack at SS and 1.1's
+       hold slack at FF in both directions, so the chip's skew rule is
+       unchanged.
+     - both directions of the crossing in ``make grade-check-paths``
+       against 1.1's figures, the skew margin in the flow's constraints
+       of the grade, integration notes
+   * - S3
+     - The plan's reset row gave ``s_axi_aresetn`` half of ``clk``. The
+       limits bind it to the ``s_axi_*`` budget of 888 ps, so constraints
+       that follow a 444 ps row fail the sdc check, and a limit changed to
+       match would halve its 1.0 share.
+     - high
+     - The 444 ps row covers ``rst_n``, ``scan_en``, ``scan_in`` and
+       ``scan_out``. ``s_axi_aresetn`` stays in the AXI4-Lite group.
+     - sdc check of the grade's sign-off and of ``make grade-early``
+   * - S4
+     - The clock alone raises the VSS drop from 2.57% to about 2.72%. The
+       plan's fallback densified the straps below M9, but the hand-off LEF
+       carries M8 supply pins too, and denser M5 via stacks take M6 tracks
+       over the macros, where 1.0 reached zero overflow only with
+       three-cut arrays.
+     - medium
+     - M8 and M9 stay as in 1.0. If needed, the M5 straps are widened with
+       three-cut arrays and the M6 overflow is checked again. The drop
+       would reach 3% at about 69 mW of workload power at TT.
+     - ir check of the grade's sign-off, global-route overflow
+       (``make grade-check-overflow``), the grade's LEF pins against 1.0's
+       (``make grade-lef-pins``)
+   * - S5
+     - An endpoint falls short by 53 ps less its slack at 941 ps, so by at
+       most 41 ps in 1.0 and 43 ps in 1.1, and about 480 endpoints lie
+       under 53 ps, not 430.
+     - low
+     - The plan gives the shortfall as 53 ps less the slack and the count
+       as about 480.
+     - first placed timing of the grade (run grade-01 and grade-04 in
+       ``runs/grade_1125_layout.rst``)

@@ -241,6 +241,86 @@ and ``make eco-handoff-check`` checks it as ``make handoff-check`` checks
 that of 1.0, and compares its pins with a 1.0 abstract written again from
 the 1.0 database.
 
+Speed grade 1125
+----------------
+
+Speed grade 1125 is release 1.1's function laid out afresh for the faster
+part, with ``clk`` at 888 ps (1.125 GHz) and ``axi_clk`` at 1776 ps. It fits
+the slot of release 1.0: the outline is the same, and its abstract has the
+same 678 pins, M8 and M9 supply pins among them, in name, order, layer and
+shape (``make grade-lef-pins``). Figures in this section are from the grade's
+sign-off run named in the README.
+
+``make grade-handoff`` writes the same files as above into
+``build/grade/handoff``, named ``mmoe_tower_1125.*``. The cell in the LEF,
+the GDS, the netlist and the timing views is still ``mmoe_tower``, so the
+chip swaps the files and not the instance. ``make grade-handoff-check``
+checks the set as ``make handoff-check`` checks that of 1.0.
+
+Port budgets keep their share of the period, and the grade's slack in
+``func`` mode is (``make grade-check-paths``):
+
+=================================  ======  ========  =======
+Interface                          Budget  Setup SS  Hold FF
+=================================  ======  ========  =======
+Sample-in data, first, valid (in)  578 ps  11.5 ps   13.1 ps
+``sample_in_ready`` (out)          578 ps  135.9 ps  58.8 ps
+Task-out data, task, valid (out)   402 ps  256.8 ps  57.5 ps
+``task_out_ready`` (in)            402 ps  176.2 ps  35.7 ps
+AXI4-Lite inputs                   888 ps  376.9 ps  10.4 ps
+AXI4-Lite outputs                  888 ps  599.9 ps  57.1 ps
+=================================  ======  ========  =======
+
+``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` have 444 ps in
+``func``. ``s_axi_aresetn`` belongs to the AXI4-Lite inputs.
+
+The clock skew rule of release 1.1 holds unchanged. The crossing slack of
+the grade is:
+
+==========================  ==========  =========  =====================
+Direction                   Setup, SS   Hold, FF   Release 1.1, SS / FF
+==========================  ==========  =========  =====================
+``clk`` to ``axi_clk``      170.5 ps    30.7 ps    234.1 / 14.9 ps
+``axi_clk`` to ``clk``      40.5 ps     69.8 ps    27.8 / 34.4 ps
+==========================  ==========  =========  =====================
+
+With ``axi_clk`` late, skew must stay under 14.9 ps at FF and under 27.8 ps
+at SS, and with ``clk`` late under 34.4 ps at FF, as for release 1.1. The
+grade's own slack would allow 40.5 ps at SS and 30.7 ps at FF with
+``axi_clk`` late, and 69.8 ps at FF with ``clk`` late.
+
+The block's own trees, for an ideal edge and without derates (``views.txt``
+of the grade):
+
+======  =========  ===========  ===========  ==========
+Corner  Clock      Earliest ps  Mean ps      Latest ps
+======  =========  ===========  ===========  ==========
+SS      ``clk``    304.8        316.8-331.5  345.1
+SS      axi_clk    372.4        381.6-390.7  392.9
+FF      ``clk``    165.1        173.3-180.3  188.0
+FF      axi_clk    193.8        199.6-203.9  205.7
+======  =========  ===========  ===========  ==========
+
+The mean ``clk`` insertion at SS is about 9 ps longer than in release 1.0,
+so a chip tree balanced for 1.0 sees the grade's registers that much later.
+
+Power and IR drop:
+
+* The memories' full-rate power scales with the clock, to 4.24 mW for each
+  256x128, 3.18 mW for the 64x256 and 2.12 mW for each 128x64.
+* The workload draws 62.9 mW at TT against 59.3 mW in release 1.1. The
+  clock alone scales 1.1's figure to 62.8 mW, and the rest comes from the
+  grade's own netlist (cell area 8,145.5 um2 against 8,048.0 um2). Like 1.1's
+  figure it rests on the memories' stated power and is an estimate.
+* The static drop is 2.37% on ``VDD`` and 2.72% (19.0 mV, at the output buffer) on ``VSS``, against
+  3% for each rail, with the grid of release 1.0. The chip's own drop to
+  the M9 pins adds to it, as for 1.0.
+
+The scan chains hold 8,270 flops in 16 chains, as in release 1.1, but the
+grade's chains are stitched by its own placement, so test patterns of 1.1
+do not fit the grade. Chain 6 passes from ``axi_clk`` to ``clk`` once,
+through ``scan_lockup_6``.
+
 Known limits and estimates
 --------------------------
 

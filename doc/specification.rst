@@ -487,6 +487,94 @@ Every chain is flushed in four-state simulation of the routed netlist,
 once with both clocks in phase and once with each clock in turn 1.5 ns late.
 In run scan-01 all 16 chains passed all three flushes.
 
+Speed grade 1125
+----------------
+
+A faster part of the accelerator runs its towers at 1.125 GHz. Speed grade
+1125 is a second layout of release 1.1's function for it, signed off as the
+level ``mmoe_tower_1125``. It has the same top module, outline, pins and M8
+and M9 supply pins as release 1.0, so the chip can place either layout in the
+same slot. The RTL is release 1.1's (``rtl/`` with the patch set of
+``eco/``), and the bench is release 1.1's.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ========  ==============================================
+Clock        Period    Relation
+===========  ========  ==============================================
+``clk``      888 ps    1.125 GHz rounded down to the picosecond
+``axi_clk``  1776 ps   rising with every second rising edge of ``clk``
+===========  ========  ==============================================
+
+Corner, derates and uncertainty are those of release 1.0, because clock
+jitter and margin do not shrink with the period. Each port budget keeps its
+share of the clock, since the blocks on the other side run at the faster
+clock too:
+
+====================================================  =======  =========
+Ports                                                 Share    At 888 ps
+====================================================  =======  =========
+``sample_in_*``, both directions                      65%      578 ps
+``task_out_*``, both directions                       45.2%    402 ps
+``s_axi_*``, ``s_axi_aresetn`` among them             50% of   888 ps
+                                                      axi_clk
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     50%      444 ps
+====================================================  =======  =========
+
+The sample-in input delay leaves 888 - 578 - 28 = 282 ps inside the block,
+19 ps less than at 941 ps. The constraints are
+``constraints/mmoe_tower_1125.func.sdc`` and ``.shift.sdc``. Shift mode is
+that of release 1.0.
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+Paths between ``clk`` and ``axi_clk`` are timed at one ``clk`` period, which
+is 53 ps shorter. Release 1.1 allows the chip to skew the two clock pins by
+up to 27.8 ps with ``axi_clk`` late at SS, 14.9 ps with ``axi_clk`` late at
+FF and 34.4 ps with ``clk`` late at FF. The grade keeps that rule, so every
+crossing path must keep at least that much slack in the matching direction.
+The layout flow adds these skews to the crossings as inter-clock uncertainty
+on top of the clocks' own (``flow/mmoe_tower_1125/flow.sdc``), so that every
+repair holds them. The sign-off constraints carry no such margin, and the
+margin shows there as slack.
+
+The scale and shift registers of ``u_control`` load straight from the AXI
+request registers, so they stay beside the AXI front end, where the placer
+puts them, and the scale products are closed inside the requantizers.
+
+Layout
+~~~~~~
+
+The grade is synthesized from the 1.1 sources at 888 ps and laid out in
+full with the settings of release 1.0 (``flow/mmoe_tower_1125``, which reads
+``flow/mmoe_tower``), with three differences:
+
+* The clock gate of the input registers, whose enable comes from
+  ``sample_in_valid`` through one gate, is an SLVT cell. Its clock pin sits
+  about 167 ps ahead of its registers, and the RVT gate's setup of 65 ps
+  missed the budget by 9 ps.
+* The flow gives ``scan_en`` the whole clock period for setup. It is
+  constant in both sign-off modes, and the flow leaves it free only so that
+  hold repair sees the scan paths.
+* M6, the only horizontal signal layer over the macros, keeps no reserve in
+  the global route.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The memories' power scales with the clock: 4.24 mW for each weight macro,
+3.18 mW for the gate memory and 2.12 mW for each register file. The
+workload power at TT, these memory figures included, was 59.3 mW in release
+1.1, and the clock alone scales it to about 62.8 mW. The budget is 3% of
+0.7 V, 21 mV, on each rail, and the grid is that of release 1.0. At 941 ps
+the VSS drop was 2.57%, so it would reach 3% at about 69 mW. M8 and M9 stay
+as they are, because the abstract's supply pins must equal 1.0's. Should the
+drop need it, the M5 straps are widened with the via arrays kept at three
+cuts, and the M6 overflow over the macros is checked again. The measured
+figures are in the README.
+
 Verification
 ------------
 

@@ -219,3 +219,51 @@ something has a note of its own in this folder. Rows are appended at the end.
      - -
      - 0
      - 8048.0
+   * - grade-01, speed grade 1125 at 888 ps with the 1.0 settings (grade_1125_layout)
+     - GDS
+     - -5.9
+     - -5.9
+     - 10.1
+     - 0
+     - 0
+     - -
+   * - grade-02, SLVT sample-in clock gate, crossing margin (grade_1125_layout)
+     - GDS
+     - 6.2
+     - 0.0
+     - 10.3
+     - 0
+     - 0
+     - -
+   * - grade-03, scan_en without a functional budget (grade_1125_layout)
+     - global route
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - -
+   * - grade-04, M6 without a route reserve (grade_1125_layout)
+     - GDS
+     - 1.6
+     - 0.0
+     - 10.2
+     - 0
+     - 0
+     - 8145.5
+   * - signoff-grade-01, whole sign-off of grade-04, no record yet (grade_1125_layout)
+     - sign-off FAIL
+     - 11.5
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8145.5
+   * - signoff-grade-02, whole sign-off of grade-04 with --record (grade_1125_layout)
+     - sign-off PASS
+     - 11.5
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8145.5
