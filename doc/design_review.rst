@@ -177,9 +177,9 @@ assertion or layout run that shows each case.
      - The scale and shift registers and their gate stay beside the AXI
        front end. The scale products are closed inside the requantizers by
        threshold voltage and sizing.
-     - ``axi_clk`` to ``clk`` setup at SS in ``make grade-check-paths``,
-       and ``u_control`` in white in the grade's layout picture
-       (``make grade-picture``)
+     - ``axi_clk`` to ``clk`` setup at SS in ``make grade-check-paths``
+       (+40.5 ps in run signoff-grade-03), and ``u_control`` in white in
+       the grade's layout picture (``make grade-picture``)
    * - S2
      - Release 1.1 lets ``axi_clk`` arrive up to 27.8 ps late at SS. At
        888 ps its read path has 27.8 - 53 = -25.2 ps, so a slot that is
@@ -189,8 +189,10 @@ assertion or layout run that shows each case.
        hold slack at FF in both directions, so the chip's skew rule is
        unchanged.
      - both directions of the crossing in ``make grade-check-paths``
-       against 1.1's figures, the skew margin in the flow's constraints
-       of the grade, integration notes
+       against 1.1's figures (run signoff-grade-03: ``axi_clk`` to ``clk``
+       +40.5 ps setup and +69.8 ps hold, ``clk`` to ``axi_clk`` +30.7 ps
+       hold), the skew margin in the flow's constraints of the grade,
+       integration notes
    * - S3
      - The plan's reset row gave ``s_axi_aresetn`` half of ``clk``. The
        limits bind it to the ``s_axi_*`` budget of 888 ps, so constraints
@@ -199,7 +201,8 @@ assertion or layout run that shows each case.
      - high
      - The 444 ps row covers ``rst_n``, ``scan_en``, ``scan_in`` and
        ``scan_out``. ``s_axi_aresetn`` stays in the AXI4-Lite group.
-     - sdc check of the grade's sign-off and of ``make grade-early``
+     - sdc check of the grade's sign-off (run signoff-grade-03) and of
+       ``make grade-early`` in CI
    * - S4
      - The clock alone raises the VSS drop from 2.57% to about 2.72%. The
        plan's fallback densified the straps below M9, but the hand-off LEF
@@ -210,9 +213,10 @@ assertion or layout run that shows each case.
      - M8 and M9 stay as in 1.0. If needed, the M5 straps are widened with
        three-cut arrays and the M6 overflow is checked again. The drop
        would reach 3% at about 69 mW of workload power at TT.
-     - ir check of the grade's sign-off, global-route overflow
-       (``make grade-check-overflow``), the grade's LEF pins against 1.0's
-       (``make grade-lef-pins``)
+     - ir check of the grade's sign-off (run signoff-grade-03: 2.72% on
+       VSS, so the grid stayed as in 1.0), global-route overflow of 0
+       (``make grade-check-overflow``), the grade's 678 LEF pins equal to
+       1.0's (``make grade-lef-pins``)
    * - S5
      - An endpoint falls short by 53 ps less its slack at 941 ps, so by at
        most 41 ps in 1.0 and 43 ps in 1.1, and about 480 endpoints lie
@@ -220,5 +224,6 @@ assertion or layout run that shows each case.
      - low
      - The plan gives the shortfall as 53 ps less the slack and the count
        as about 480.
-     - first placed timing of the grade (run grade-01 and grade-04 in
-       ``runs/grade_1125_layout.rst``)
+     - first placed timing of the grade (runs grade-01 and grade-04 in
+       ``runs/grade_1125_layout.rst``: 7 and 11 failing endpoints after
+       synthesis at 888 ps, before the placement repair)

@@ -267,3 +267,27 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8145.5
+   * - signoff-07, release 1.0 from a clean clone with the grade, release bars (release_1125)
+     - sign-off PASS
+     - 11.6
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 7937.9
+   * - signoff-eco-04, release 1.1 from the same clone, release bars (release_1125)
+     - sign-off PASS
+     - 9.9
+     - 0.0
+     - 8.2
+     - -
+     - 0
+     - 8048.0
+   * - signoff-grade-03, speed grade 1125 from the same clone, release bars (release_1125)
+     - sign-off PASS
+     - 11.5
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8145.5
