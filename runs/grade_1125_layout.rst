@@ -10,18 +10,16 @@ report unless stated.
 First placed timing
 -------------------
 
-The plan expected about 480 register endpoints to fall short by up to 43 ps,
-counted on the 1.0 and 1.1 layouts timed at 888 ps. Synthesis at the new
+Case S5 of the design review counted about 480 register endpoints that
+fall short by up to 43 ps when the 1.0 and 1.1 layouts are timed at 888 ps. Synthesis at the new
 period changes that. In grade-01 the first timing after placement, with scan
 flops, clock gates, 5% derates and 28 ps of uncertainty, found 7 endpoints
 with setup violations before the placement stage's repair. In grade-04, with
-the settings below, it found 11::
+the settings below, it found 11, with a worst slack of -15.0 ps on
+``g_group[3].u_group.g_lane[1].u_lane.product[14]`` and a total of -89.9 ps,
+and the repair at placement ended at +19.8 ps with none left.
 
-   [INFO RSZ-0094] Found 11 endpoints with setup violations.
-          0 |  ...  |  -14.954 |      -89.9 |     11 | g_group\[3\].u_group.g_lane\[1\].u_lane.product\[14\]$_DFF_P_/D
-      final |  ...  |   19.810 |        0.0 |      0 | g_group\[3\].u_group.u_requantizer.high_product\[28\]$_DFF_P_/D
-
-The worst is a lane product, one of the path classes of the plan. The
+The worst is a lane product, one of the path classes that the review named. The
 requantizer scale products, the reducer sums and the softmax products met
 at placement after the repair. The count of endpoints under 25, 50 and
 100 ps of slack was not taken.
@@ -29,8 +27,8 @@ at placement after the repair. The count of endpoints under 25, 50 and
 grade-01: the sample-in clock gate
 ----------------------------------
 
-The first layout met timing everywhere but at one end, as the plan
-predicted::
+The first layout met timing everywhere but at one end, the sample-in
+clock gate that the review had named::
 
    Startpoint: sample_in_valid (input port clocked by clk)
    Endpoint: u_intake.u_input_gate.u_icg
@@ -71,10 +69,10 @@ constraints now give it the whole clock period. The repair had built chains
 of SLVT inverters on it. The tree stage of grade-03 ended at +6.6 ps.
 
 The changed placement then left an overflow of 3 on M6, and the flow
-stopped before detailed routing::
+stopped before detailed routing. The router counted 3 gcell edges over
+their adjusted capacity, each with free tracks::
 
    M6              774931        127177           16.41%             1 /  0 /  3
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
 
 All three edges lay over ``u_weight_1`` at y = 14.3 um, 2.7 um apart, which
 is the pitch of the M5 straps, in the row of an M8 strap whose M5 to M8 via
@@ -119,7 +117,7 @@ power and IR checks found no source files. Its figures were not kept.
 Not done
 --------
 
-* The copy of the sample-in gate lower in the tree, which the plan also
-  allowed, was not needed and not tried.
+* A copy of the sample-in gate lower in the tree, the other way to close
+  that end, was not needed and not tried.
 * Hold after the ECO stage is +10.2 ps at FF on the flow's parasitics and
   +8.2 ps at sign-off, under the flow's 10 ps margin.
