@@ -160,7 +160,7 @@ ci: tools-check
 	@command -v $(VERILATOR) > /dev/null || { echo "$(VERILATOR) is not installed"; exit 1; }
 	@command -v signoff > /dev/null || { echo "signoff is not installed"; exit 1; }
 	$(PYTHON) scripts/check_design_lists.py
-	$(MAKE) signoff-ci model flow-place flow-logs equiv early flow-check flow-check-test
+	$(MAKE) signoff-ci model flow-place flow-logs equiv early flow-check flow-check-test scan-def-case
 	$(MAKE) mutant-kills eco-src-test eco-design-check eco-model eco-gate-rules eco-signoff-ci
 	$(MAKE) grade-design-check grade-signoff-ci grade-place-check grade-early
 

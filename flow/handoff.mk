@@ -16,7 +16,7 @@ HANDOFF_READER  ?= sta -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 handoff_name = $(HANDOFF_DIR)/$(FLOW_DESIGN)
 handoff_cases = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 handoff_sdc_files = $(foreach case,$(handoff_cases),$(handoff_name)_$(case).sdc)
-handoff_files = $(addprefix $(handoff_name),.gds .lef .v .spef) \
+handoff_files = $(addprefix $(handoff_name),.gds .lef .v .spef .scan.def) \
   $(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).lib) $(handoff_sdc_files) $(HANDOFF_DIR)/views.txt
 handoff_inputs = $(HANDOFF_RESULTS)/8_final.odb $(FLOW_DIR)/lib/handoff.tcl $(FLOW_DIR)/lib/common.tcl \
   $(flow_design_settings)
@@ -43,6 +43,11 @@ $(handoff_name).v: $(HANDOFF_RESULTS)/8_final.v
 $(handoff_name).spef: $(HANDOFF_RESULTS)/8_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+# SCAN CHAINS
+# The order in which the final netlist shifts, for the chip's test patterns
+$(handoff_name).scan.def: $(handoff_name).v scripts/scan_def.py scripts/scan_sim.py
+	$(PYTHON) scripts/scan_def.py write --netlist $< --description $@ --design $(HANDOFF_TOP) --source $(notdir $<)
 
 # CONSTRAINTS
 # The project's constraints source sign-off's helper for their port budgets. Each mode
@@ -98,6 +103,19 @@ $(HANDOFF_DIR)/check/%.slacks: $(handoff_name)_%.sdc $(handoff_name).v $(handoff
 	  $(HANDOFF_READER) $(FLOW_DIR)/lib/handoff_read.tcl > $(HANDOFF_DIR)/check/$*.log 2>&1 \
 	  || (tail -n 20 $(HANDOFF_DIR)/check/$*.log; rm -f $@; exit 1)
 
+# The layout's final DEF with the scan chains added, read back by the layout tool's DEF
+# reader, which lists each chain's elements and bits in the order it read them
+$(HANDOFF_DIR)/check/scan.list: $(handoff_name).scan.def $(HANDOFF_RESULTS)/8_final.def \
+    $(FLOW_DIR)/lib/handoff_scan.tcl scripts/scan_def.py
+	@mkdir -p $(@D)
+	@echo "hand-off scan chains read back"
+	@$(PYTHON) scripts/scan_def.py merge --description $< --def $(HANDOFF_RESULTS)/8_final.def \
+	  --out $(HANDOFF_DIR)/check/scan_layout.def > $(HANDOFF_DIR)/check/scan.log
+	@FLOW_DESIGN_DIR=$(flow_design_dir) HANDOFF_SCAN_LAYOUT=$(HANDOFF_DIR)/check/scan_layout.def \
+	  HANDOFF_SCAN_LIST=$@.new $(HANDOFF_TIMER) $(FLOW_DIR)/lib/handoff_scan.tcl >> $(HANDOFF_DIR)/check/scan.log 2>&1 \
+	  || (tail -n 20 $(HANDOFF_DIR)/check/scan.log; rm -f $@.new; exit 1)
+	@mv $@.new $@
+
 # PIN ACCESS
 # The chip router must find an access point at every pin of four turned copies
 $(HANDOFF_DIR)/check/access.log: $(handoff_name).lef $(FLOW_DIR)/lib/handoff_access.tcl
@@ -108,7 +126,7 @@ $(HANDOFF_DIR)/check/access.log: $(handoff_name).lef $(FLOW_DIR)/lib/handoff_acc
 	@mv $@.new $@
 
 # TARGETS
-.PHONY: handoff handoff-check handoff-check-test
+.PHONY: handoff handoff-check handoff-check-test scan-def-case
 .NOTPARALLEL: handoff
 
 handoff: $(handoff_files)
@@ -119,13 +137,16 @@ handoff_check_args = --top $(HANDOFF_TOP) --netlist $(handoff_name).v --lef $(ha
   $(foreach edge,$(HANDOFF_EDGES),--edge '$(edge)') $(addprefix --clock ,$(HANDOFF_CLOCKS))
 handoff_gds_args = --top $(HANDOFF_TOP) --gds $(handoff_name).gds --lef $(handoff_name).lef \
   --tech $(flow_platform)/KLayout/asap7.lyt $(addprefix --macro ,$(HANDOFF_MACROS))
+handoff_scan_args = --netlist $(handoff_name).v --description $(handoff_name).scan.def --design $(HANDOFF_TOP) \
+  --source $(notdir $(handoff_name).v) --def $(HANDOFF_RESULTS)/8_final.def \
+  --chain-report $(HANDOFF_RESULTS)/reports/scan_chains.txt --read-back $(HANDOFF_DIR)/check/scan.list
 handoff_sdc_args = $(foreach case,$(handoff_cases),--case $(case) $(handoff_name)_$(case).sdc \
   $(HANDOFF_DIR)/check/$(case).log $(HANDOFF_DIR)/logs/$(case).project.slacks $(HANDOFF_DIR)/check/$(case).slacks) \
   --physical-only FILLER --physical-only DECAP --physical-only TAPCELL
 
 handoff-check: $(handoff_files) $(foreach case,$(handoff_cases),$(HANDOFF_DIR)/check/$(case).slacks) \
-    $(HANDOFF_DIR)/check/access.log $(HANDOFF_RESULTS)/8_final.def $(FLOW_DIR)/check_handoff.py \
-    $(FLOW_DIR)/check_handoff_gds.py $(FLOW_DIR)/check_handoff_sdc.py
+    $(HANDOFF_DIR)/check/access.log $(HANDOFF_DIR)/check/scan.list $(HANDOFF_RESULTS)/8_final.def \
+    $(FLOW_DIR)/check_handoff.py $(FLOW_DIR)/check_handoff_gds.py $(FLOW_DIR)/check_handoff_sdc.py
 	@grep -q "^HANDOFF-ACCESS done" $(HANDOFF_DIR)/check/access.log \
 	  && grep -q -E "^#macroNoAp +=  *0$$" $(HANDOFF_DIR)/check/access.log \
 	  || (echo "FAIL: pin access incomplete, see $(HANDOFF_DIR)/check/access.log"; exit 1)
@@ -133,13 +154,37 @@ handoff-check: $(handoff_files) $(foreach case,$(handoff_cases),$(HANDOFF_DIR)/c
 	$(PYTHON) $(FLOW_DIR)/check_handoff.py $(handoff_check_args)
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/check_handoff_gds.py $(handoff_gds_args)
 	$(PYTHON) $(FLOW_DIR)/check_handoff_sdc.py $(handoff_sdc_args)
+	$(PYTHON) scripts/scan_def.py check $(handoff_scan_args)
 
 # The checks must fail on copies with a port taken out of the LEF and out of each timing
-# view, and on the other broken copies that the test writes
+# view, and on the other broken copies that the tests write
 handoff-check-test: $(handoff_files) $(foreach case,$(handoff_cases),$(HANDOFF_DIR)/check/$(case).slacks) \
-    $(HANDOFF_RESULTS)/8_final.def $(FLOW_DIR)/test_check_handoff.py
+    $(HANDOFF_DIR)/check/scan.list $(HANDOFF_RESULTS)/8_final.def $(FLOW_DIR)/test_check_handoff.py
 	$(PYTHON) $(FLOW_DIR)/test_check_handoff.py --work $(HANDOFF_DIR)/test --python $(PYTHON) \
 	  --klayout-python $(KLAYOUT_PYTHON) --reader "$(HANDOFF_READER)" --read-script $(FLOW_DIR)/lib/handoff_read.tcl \
 	  --design-dir $(flow_design_dir) --spef $(handoff_name).spef --timer "$(HANDOFF_TIMER)" \
 	  --access-script $(FLOW_DIR)/lib/handoff_access.tcl \
 	  -- $(handoff_check_args) -- $(handoff_gds_args) -- $(handoff_sdc_args)
+	$(PYTHON) scripts/scan_def.py test --work $(HANDOFF_DIR)/test/scan $(handoff_scan_args)
+
+# The scan chain description of a small netlist of two chains, one through a lockup
+# latch: written as the committed one, read back by the layout tool, checked, and the
+# check seen to fail on broken copies
+SCAN_DEF_CASE     := tests/cases/scan_def
+SCAN_DEF_CASE_DIR := build/scan_def_case
+scan_def_case_args = --netlist $(SCAN_DEF_CASE)/tiny.v --description $(SCAN_DEF_CASE_DIR)/tiny.scan.def \
+  --source tiny.v --def $(SCAN_DEF_CASE)/tiny.def --chain-report $(SCAN_DEF_CASE)/chains.txt \
+  --read-back $(SCAN_DEF_CASE_DIR)/scan.list
+
+scan-def-case: scripts/scan_def.py scripts/scan_sim.py $(FLOW_DIR)/lib/handoff_scan.tcl
+	@mkdir -p $(SCAN_DEF_CASE_DIR)
+	$(PYTHON) scripts/scan_def.py write --netlist $(SCAN_DEF_CASE)/tiny.v \
+	  --description $(SCAN_DEF_CASE_DIR)/tiny.scan.def --source tiny.v
+	diff $(SCAN_DEF_CASE)/tiny.scan.def $(SCAN_DEF_CASE_DIR)/tiny.scan.def
+	$(PYTHON) scripts/scan_def.py merge --description $(SCAN_DEF_CASE_DIR)/tiny.scan.def --def $(SCAN_DEF_CASE)/tiny.def \
+	  --out $(SCAN_DEF_CASE_DIR)/scan_layout.def
+	FLOW_DESIGN_DIR=$(FLOW_DIR)/mmoe_tower HANDOFF_SCAN_LAYOUT=$(SCAN_DEF_CASE_DIR)/scan_layout.def \
+	  HANDOFF_SCAN_LIST=$(SCAN_DEF_CASE_DIR)/scan.list $(HANDOFF_TIMER) $(FLOW_DIR)/lib/handoff_scan.tcl \
+	  > $(SCAN_DEF_CASE_DIR)/scan.log 2>&1 || (tail -n 20 $(SCAN_DEF_CASE_DIR)/scan.log; exit 1)
+	$(PYTHON) scripts/scan_def.py check $(scan_def_case_args)
+	$(PYTHON) scripts/scan_def.py test --work $(SCAN_DEF_CASE_DIR)/test $(scan_def_case_args)
