@@ -28,6 +28,8 @@ File                                Contents
 three more (``func``, ``shift``;    SDC, port delays resolved to numbers
 ``ss``, ``ff``)
 ``views.txt``                       Insertion delays and memory arcs of the views
+``mmoe_tower.scan.def``             Scan chains in shift order, as a DEF
+                                    ``SCANCHAINS`` section (see Test)
 ==================================  ============================================
 
 ``make handoff-check`` holds the LEF and both views to the netlist's 676
@@ -36,8 +38,14 @@ router for an access point at every pin, compares the GDS with the LEF, and
 reads each SDC file in a plain timing session with only the kit's Liberty and
 the hand-off netlist and SPEF. That session reports no error and no unmatched
 object, and its slack at every port is within 0.01 ps of the project's own
-constraints. ``make handoff-check-test`` shows the check failing on 15
-broken copies, among them a view with a port missing.
+constraints. It also traces the scan chains of the hand-off netlist again and
+holds the scan chain file to them, to the components and ports of the final
+layout and to the layout flow's chain list, and has OpenROAD read the final
+DEF with the file's section added and list every chain back in order.
+``make handoff-check-test`` shows the check failing on 15 broken copies,
+among them a view with a port missing, and the scan chain check failing on
+13 more: of the file, of the layout, of the chain list and of the listing
+that OpenROAD read back.
 
 Clocks
 ------
@@ -177,6 +185,16 @@ each flop, and the latch does not invert, so a pattern emerges inverted after
 an odd chain length. ``make scan-sim`` flushes every chain of the final
 netlist with the clocks in phase and with each clock 1.5 ns late.
 
+``mmoe_tower.scan.def`` gives each chain's flops in shift order, from its
+``scan_in`` bit to its ``scan_out`` bit, for the chip's test patterns. Each
+flop is entered at ``SI`` and left at ``QN``; the lockup latch is entered at
+``D`` and left at ``Q`` with ``BITS 0``, as it adds no shift cycle. Each chain
+is a partition of its own, since the block is hard and no element may move
+between chains. Comments above the section give each chain's clocks, flop
+count, inverters on the path and polarity, which DEF has no words for.
+OpenROAD's DEF reader takes the section only with a ``PARTITION`` on each
+chain, which the file has.
+
 Programming sequence
 --------------------
 
@@ -215,7 +233,8 @@ the same. What changes for the chip:
   Saturation counters.
 * The scan chains hold 515 to 517 flops (8,270 in all), so the test
   patterns of 1.0 do not fit 1.1. Chain 6 still passes from ``axi_clk`` to
-  ``clk`` once, through the lockup latch ``scan_lockup_6``.
+  ``clk`` once, through the lockup latch ``scan_lockup_6``. The scan chain
+  file of 1.1's hand-off set gives its order.
 * The timing views change a little. The mean ``clk`` insertion rose by
   2.7 ps in the ECO stage's own report, and the worst setup and hold slack
   are +9.9 ps and +8.2 ps in the release run of 1.1 (see the README).
@@ -319,7 +338,8 @@ Power and IR drop:
 The scan chains hold 8,270 flops in 16 chains, as in release 1.1, but the
 grade's chains are stitched by its own placement, so test patterns of 1.1
 do not fit the grade. Chain 6 passes from ``axi_clk`` to ``clk`` once,
-through ``scan_lockup_6``.
+through ``scan_lockup_6``. The grade's patterns are made from the order in
+``mmoe_tower_1125.scan.def`` of its hand-off set.
 
 Known limits and estimates
 --------------------------
