@@ -196,5 +196,10 @@ build/paths/%.rpt: $(FLOW_RESULTS)/8_final.v $(PATHS_SPEF_DIR)/SS.spef $(PATHS_S
 	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z).spef PATHS_OUTPUT=$@ \
 	  $(flow_env) $(HANDOFF_TIMER) flow/lib/paths.tcl > build/paths/$*.log 2>&1 || (tail -n 20 build/paths/$*.log; rm -f $@; exit 1)
 
+# A check run alone, with no whole sign-off run before it, gets the parasitics from a run of
+# the sign-off's extraction alone, which writes them where the whole run leaves them
+$(PATHS_SPEF_DIR)/SS.spef $(PATHS_SPEF_DIR)/FF.spef &: | $(FLOW_RESULTS)/8_final.gds
+	$(SIGNOFF) --only parasitics
+
 paths: $(paths_reports)
 	$(PYTHON) scripts/path_summary.py $^ | tee build/paths/summary.txt

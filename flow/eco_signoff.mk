@@ -90,6 +90,9 @@ $(ECO_CHECKS)/paths/%.rpt: eco-results $(ECO_SIGNOFF_DIR)/parasitics/SS.spef $(E
 	  $(HANDOFF_TIMER) $(FLOW_DIR)/lib/paths.tcl > $(ECO_CHECKS)/paths/$*.log 2>&1 \
 	  || (tail -n 20 $(ECO_CHECKS)/paths/$*.log; rm -f $@; exit 1)
 
+$(ECO_SIGNOFF_DIR)/parasitics/SS.spef $(ECO_SIGNOFF_DIR)/parasitics/FF.spef &: | $(ECO_FLOW_RESULTS)/FLOW_READY
+	$(ECO_SIGNOFF) --only parasitics
+
 eco-check-paths: $(eco_paths_reports)
 	$(PYTHON) scripts/path_summary.py $^ > $(ECO_CHECKS)/paths/summary.txt; \
 	  status=$$?; cat $(ECO_CHECKS)/paths/summary.txt; exit $$status
@@ -105,12 +108,12 @@ eco-handoff-check: eco-handoff eco-lef-pins
 	$(eco_handoff_make) handoff-check
 
 # PINS AGAINST RELEASE 1.0
-# The abstract of 1.0 is written again from the release database, which is taken as it
-# stands and never rebuilt from here.
+# The abstract of 1.0 is written again from the release database, which its own rules
+# build first; the abstract's rule then takes it as it stands.
 ECO_RELEASE_HANDOFF := $(ECO_HANDOFF)/release_1.0
 ECO_RELEASE_LEF := $(ECO_RELEASE_HANDOFF)/$(FLOW_DESIGN).lef
 
-eco-release-lef:
+eco-release-lef: $(FLOW_RESULTS)/8_final.odb
 	$(MAKE) -o $(FLOW_RESULTS)/8_final.odb HANDOFF_DIR=$(ECO_RELEASE_HANDOFF) $(ECO_RELEASE_LEF)
 
 # $(call compare_lef_pins,REFERENCE,LEF,WORK_STEM): every PIN block, with its layers and

@@ -92,8 +92,9 @@ grade-picture: grade-flow
 	  --mark u_control. $(addprefix --lef ,$(flow_lefs))
 
 # SIGN-OFF
-# The sign-off command on the grade's layout, then the project's own checks on it
-grade-signoff: grade-flow $(ECO_SRC)/patches.txt
+# The sign-off command on the grade's layout, then the project's own checks on it. The
+# sign-off's [frozen] table starts from release 1.0's final DEF, which is built here too.
+grade-signoff: grade-flow $(ECO_SRC)/patches.txt $(FLOW_RESULTS)/8_final.def
 	$(GRADE_SIGNOFF) $(SIGNOFF_OPTIONS)
 	$(MAKE) grade-checks
 
@@ -150,6 +151,9 @@ $(GRADE_CHECKS)/paths/%.rpt: $(GRADE_RESULTS)/8_final.v $(GRADE_SIGNOFF_DIR)/par
 	  $(HANDOFF_TIMER) $(FLOW_DIR)/lib/paths.tcl > $(GRADE_CHECKS)/paths/$*.log 2>&1 \
 	  || (tail -n 20 $(GRADE_CHECKS)/paths/$*.log; rm -f $@; exit 1)
 
+$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef $(GRADE_SIGNOFF_DIR)/parasitics/FF.spef &: | grade-flow
+	$(GRADE_SIGNOFF) --only parasitics
+
 grade-check-paths: $(grade_paths_reports)
 	$(PYTHON) scripts/path_summary.py $^ > $(GRADE_CHECKS)/paths/summary.txt; \
 	  status=$$?; cat $(GRADE_CHECKS)/paths/summary.txt; exit $$status
@@ -168,7 +172,7 @@ grade-handoff-check: grade-handoff grade-lef-pins
 # The grade's abstract must have the pins of 1.0's, M8 and M9 supply pins among them
 GRADE_RELEASE_LEF := $(GRADE_HANDOFF)/release_1.0/$(FLOW_DESIGN).lef
 
-grade-release-lef:
+grade-release-lef: $(FLOW_RESULTS)/8_final.odb
 	$(MAKE) -o $(FLOW_RESULTS)/8_final.odb HANDOFF_DIR=$(GRADE_HANDOFF)/release_1.0 $(GRADE_RELEASE_LEF)
 
 grade-lef-pins: grade-handoff grade-release-lef
