@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from collections import defaultdict
 from pathlib import Path
 
@@ -29,6 +30,8 @@ MACRO_PINS_FACE = [                    # instance pattern, side its pins must fa
 ]
 CHANNEL = 8.0                          # um free in front of a macro's pins
 TAP_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
+TIE = re.compile(r"^TIE(LO|HI)x\d+_ASAP7_75t_(R|L|SL)$")
 
 
 class Failures:
@@ -107,7 +110,9 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
         net = re.search(r"\+ NET (\S+)", statement)
         special = "+ SPECIAL" in statement
+        direction = re.search(r"\+ DIRECTION (\S+)", statement)
         pins[words[1]] = {
+            "direction": direction.group(1) if direction else None,
             "layers": layers,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
@@ -433,11 +438,61 @@ def check_chains(layout, masters, failures):
     plain = [name for name, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"]) and name not in lockups]
     failures.check(not plain, f"{len(plain)} flops or latches without scan, such as {plain[:3]}")
     failures.check(len(lengths) == CHAINS, f"{len(lengths)} chains, expected {CHAINS}")
-    on_chains = len(visited & flops)
-    failures.check(on_chains == len(flops), f"{len(flops) - on_chains} scan flops on no chain")
+
+    # SPARE FLOPS
+    # A spare flop off the chains is let through only while it is still unused, with every
+    # input on a tie net and its output open. Once a fix takes it into use it must be chained.
+    spares = []
+    for name in sorted(flops - visited):
+        if not SPARE.match(name):
+            continue
+        faults = spare_faults(name, layout, masters, net_of)
+        if failures.check(not faults, f"spare flop {name} on no chain: {', '.join(faults)}"):
+            spares.append(name)
+    print(f"spare flops, on no chain by design: {len(spares)}")
+    if spares:
+        print(textwrap.fill(" ".join(spares), width=100, initial_indent="  ", subsequent_indent="  "))
+    missed = len(flops - visited) - len(spares)
+    failures.check(missed == 0, f"{missed} scan flops on no chain")
     if lengths:
         failures.check(max(lengths) - min(lengths) <= CHAIN_BALANCE,
                        f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {CHAIN_BALANCE} flops")
+
+
+def spare_faults(name, layout, masters, net_of):
+    components = layout["components"]
+
+    def drivers(net):
+        found = []
+        for inst, pin in layout["nets"][net]:
+            inst = unescape(inst)
+            if inst == "PIN":
+                if layout["pins"].get(pin, {}).get("direction") != "OUTPUT":
+                    found.append((f"port {pin}", None))
+            elif inst in components:
+                master = components[inst]["master"]
+                if masters[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                    found.append((f"{inst} {pin}", master))
+        return found
+
+    faults = []
+    for pin, shape in sorted(masters[components[name]["master"]]["pins"].items()):
+        net = net_of.get((name, pin))
+        if shape["direction"] == "INPUT":
+            if net is None:
+                faults.append(f"{pin} unconnected")
+                continue
+            sources = drivers(net)
+            if len(sources) != 1 or not TIE.match(sources[0][1] or ""):
+                source = " and ".join(label for label, _ in sources) or "nothing"
+                faults.append(f"{pin} not on a tie net (net {net}, driven by {source})")
+        elif shape["direction"] == "OUTPUT" and net is not None:
+            others = [f"{unescape(inst)} {other}" for inst, other in layout["nets"][net]
+                      if (unescape(inst), other) != (name, pin)]
+            if others:
+                more = f" and {len(others) - 1} more" if len(others) > 1 else ""
+                faults.append(f"{pin} not open (net {net} reaches {others[0]}{more})")
+    return faults
 
 
 def write_density(path, layout, masters, cells, macro_boxes, core):

@@ -119,7 +119,8 @@ flow-check: $(FLOW_RESULTS)/3_detail.def
 	  --density $(FLOW_RESULTS)/reports/3_detail.density.csv
 
 # The check must catch a pin moved to the south edge, a turned macro, a cut chain, a plain flop,
-# unbalanced chains and a clock crossing without a lockup latch
+# unbalanced chains, a clock crossing without a lockup latch and a spare flop off the chains
+# with a live clock, a functional data input or a load, and let a tied spare flop through
 flow-check-test: $(FLOW_RESULTS)/3_detail.def
 	$(PYTHON) $(FLOW_DIR)/test_check_targets.py --def $(FLOW_RESULTS)/3_detail.def -- $(flow_check_args)
 
