@@ -8,6 +8,7 @@ include eco/bench.mk
 include flow/eco_signoff.mk
 include flow/eco.mk
 include flow/grade.mk
+include flow/spare.mk
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower
@@ -31,7 +32,7 @@ update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   signoff-ci flow-logs clean stamp-force
 .DELETE_ON_ERROR:
 
-all: handoff eco-handoff grade-handoff
+all: handoff eco-handoff grade-handoff spare-handoff
 
 stamp-force:
 
@@ -163,6 +164,7 @@ ci: tools-check
 	$(MAKE) signoff-ci model flow-place flow-logs equiv early flow-check flow-check-test scan-def-case
 	$(MAKE) mutant-kills eco-src-test eco-design-check eco-model eco-gate-rules eco-signoff-ci
 	$(MAKE) grade-design-check grade-signoff-ci grade-place-check grade-early
+	$(MAKE) spare-signoff-ci spare-check-case spare-fix-plan-test
 
 clean:
 	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)
