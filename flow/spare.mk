@@ -169,6 +169,14 @@ spare-check-scan-test: spare-results
 	  $(PYTHON) scripts/scan_sim.py --netlist $(SPARE_LINKS)/8_final.v --simulator $(SCAN_SIM_RUN) \
 	    --out $(SPARE_CHECKS)/scan/$$fault --break $$fault || exit 1; \
 	done
+	@mkdir -p $(SPARE_CHECKS)/scan/spare_clock
+	sed '/ spare_c0_sdfh_0 (/s/\.CLK(spare_c0_tie)/.CLK(clk)/' $(SPARE_LINKS)/8_final.v > $(SPARE_CHECKS)/scan/spare_clock/8_final.v
+	! cmp -s $(SPARE_LINKS)/8_final.v $(SPARE_CHECKS)/scan/spare_clock/8_final.v
+	! $(PYTHON) scripts/scan_sim.py --netlist $(SPARE_CHECKS)/scan/spare_clock/8_final.v --simulator $(SCAN_SIM_RUN) \
+	  --out $(SPARE_CHECKS)/scan/spare_clock > $(SPARE_CHECKS)/scan/spare_clock.log 2>&1
+	grep -q "^SCAN SIM FAIL" $(SPARE_CHECKS)/scan/spare_clock.log
+	grep -q "1 flops or latches on no chain, such as spare_c0_sdfh_0" $(SPARE_CHECKS)/scan/spare_clock.log
+	@echo "SCAN SIM SPARE TEST PASS: a spare flop on a live clock is refused"
 
 # 1.2 has release 1.1's RTL, so its four-state run is that of the patched copy
 spare-check-reset: eco-check-reset

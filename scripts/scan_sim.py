@@ -355,6 +355,40 @@ def trace_chains(netlist, outputs, in_port, out_port):
     return chains, orphans, shared, len(flops)
 
 
+# An unused spare flop stays off the chains: named spare_*, every input on a net that a tie
+# cell drives, and its output on no net or on one that nothing reads
+TIE = re.compile(r"^TIE(LO|HI)x\d+_")
+
+
+def spare_flops(netlist, outputs, orphans):
+    drivers = driver_map(netlist, outputs)
+    readers = {}
+    for instance in netlist.instances.values():
+        pins = outputs.get(model_name(instance.cell), ())
+        for pin, nets in instance.connections.items():
+            if pin not in pins:
+                for net in nets:
+                    readers[net] = readers.get(net, 0) + 1
+    for name, (direction, _, _) in netlist.ports.items():
+        if direction == "output":
+            for bit in netlist.port_bits(name):
+                readers[bit] = readers.get(bit, 0) + 1
+    spares, others = [], []
+    for name in orphans:
+        instance = netlist.instances[name]
+        pins = outputs.get(model_name(instance.cell), ())
+        tied = True
+        for pin, nets in instance.connections.items():
+            if pin in pins:
+                tied &= all(readers.get(net, 0) == 0 for net in nets)
+            else:
+                tied &= bool(nets) and all(
+                    net in drivers and drivers[net][0] is not None and TIE.match(drivers[net][0].cell) for net in nets)
+        tied &= {"CLK", "D", "SE", "SI"} <= set(instance.connections) or not instance.cell.startswith("SDF")
+        (spares if name.startswith("spare_") and tied and instance.connections else others).append(name)
+    return spares, others
+
+
 # BROKEN COPIES
 def replace_pin(statement, pin, expression):
     match = re.search(r"\.\s*" + pin + r"\s*\(", statement)
@@ -585,6 +619,8 @@ def main():
     print(f"Traced {len(chains)} chains over {flop_count} flops and latches in {time.monotonic() - start:.1f} s")
 
     problems = []
+    spares, orphans = spare_flops(netlist, outputs, orphans)
+    print(f"Spare flops on no chain by design, every input tied and the output open: {len(spares)}")
     if orphans:
         problems.append(f"{len(orphans)} flops or latches on no chain, such as {orphans[0]}")
     if shared:

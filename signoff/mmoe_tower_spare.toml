@@ -65,8 +65,8 @@ except = ["spare_*"]
 reason = "release 1.2 adds unconnected spare cells and their tie cells and tie nets, all named spare_*, for metal-only fixes of later releases"
 
 # SPARE CELLS
-# The plan places 65 clusters of 17 cells, 19 in u_control, and a tie cell each: 1,145 cells.
-# The goal allows twice that.
+# The plan places 65 clusters, 20 of them in u_control tiles: 1,080 spares and 65 tie cells,
+# 1,145 cells in all. The goal allows twice that.
 [[goal]]
 figure = "cells_added"
 max = 2290
