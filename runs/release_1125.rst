@@ -49,6 +49,18 @@ the make files. They ran one after the other.
       PASS: the 678 pins of build/grade/handoff/mmoe_tower_1125.lef equal those of build/grade/handoff/release_1.0/mmoe_tower.lef in name, order, layer and shape
       PASS: 676 ports agree in netlist, LEF (676 signal pins, VDD VSS on M8 and M9) and both views; 10 unread inputs have no checks
 
+The grade's run passed only because signoff-07 had run before it in the same
+clone. The grade's ``[frozen]`` table starts from release 1.0's final DEF,
+which ``make grade-signoff`` did not build at ``39ea556``. Run alone in a
+clean clone of ``f2e6559``, the target built and timed the grade with every
+figure above and then ended::
+
+   SIGNOFF FAIL mmoe_tower_1125 ... failed: frozen
+   error run: frozen.start: there is no file build/flow/8_final.def
+
+Since ``6ca975b`` the target builds the 1.0 layout too, and the release run
+of 1.2 (``release_1.2.rst``) runs the grade's sign-off first in its clone.
+
 Figures of the three layouts
 ----------------------------
 

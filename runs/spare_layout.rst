@@ -1,0 +1,108 @@
+Release 1.2: spare stage on the 1.1 layout
+==========================================
+
+Runs spare-01 to spare-05 built the spare stage on the final 1.1 database
+(``make spare-flow``). The plan reads the 1.1 final DEF, and each later step
+saves its own database. From the plan to the access report a run takes about
+3 minutes on 8 threads, 1 min 45 s of it in the pin access session. Slack is
+on the flow's own parasitics.
+
+spare-01: every grid site, no pruning
+-------------------------------------
+
+The first plan put a cluster on every 20 um grid site with room and on the
+centre of every 10 um tile of ``u_control`` and ``u_axi`` (26 and 10 tiles).
+It came to 88 clusters and 1,548 cells (168 um2, 2.1% of the 1.1 cell area),
+well over the plan's 65 clusters, and still left 2,592 cells with no spare of
+each type within reach. They lie in the channels between the weight macros,
+where the grid sites fall on a macro and get no cluster.
+
+Fix: a cell that no cluster reaches now gets a cluster centred on it, and the
+plan then drops every cluster that no cell needs for its coverage, those
+outside ``u_control`` first, as long as 24 OR4x1, 24 AND4x1, 6 OR2x2 and 6
+AND2x2 stay within 30 um of the error counters (the specification's 20, 20,
+4 and 4 with a margin).
+
+======================  ========  ========
+Plan                    spare-01  spare-02
+======================  ========  ========
+Clusters                88        65
+Added for coverage      0         7
+Cells                   1,548     1,145
+Cells out of reach      2,592     0
+======================  ========  ========
+
+spare-02: spare shapes on the 1.1 wiring
+----------------------------------------
+
+The first tie route ended with 72 violations on M2, 51 of them shorts::
+
+   Violations left: 51 Short on M2, 10 Lef58EolKeepOut on M2, 6 Lef58SpacingEndOfLine on M2,
+   4 Corner Spacing on M2, 1 Metal Spacing on M2.
+
+Each lay between a 1.1 wire and an SDFHx1 or XOR2x1 spare, whose LEF carry
+pins and obstructions on M2 (the flop has four M2 obstructions up to 1.3 um
+long). The plan had checked only that each pin had a free access point.
+
+Fix: a cell's own M1 and M2 shapes must keep clear of the 1.1 wiring, by
+the spacing across a track and by the end-of-line keep-out of 54 nm along
+it.
+
+spare-03: wire ends beside a flop
+---------------------------------
+
+Six violations were left, three corner spacing and three end of line, at
+three SDFHx1 spares where a 1.1 wire on the next M2 track ended beside one
+of the flop's obstructions.
+
+Fix: a place is refused when a wire one track over ends within 54 nm of a
+cell's M2 shape. spare-04 then routed the 65 tie nets with no violation.
+
+spare-04: pin access
+--------------------
+
+The router of the layout flow finds its ways into pins while it routes and
+keeps no access points, so every one of the 3,905 spare pins read as having
+none. The pin access step now runs in a session of OpenROAD of its own, on
+the final DEF with the wires taken off (tools notes). Its first run found an
+access point for every input and none for the 1,080 open outputs, because
+the router looks only at pins on a net. Each open output now gets a net of
+its own in that session, and every pin has an access point::
+
+   Spare pins: 3905, without an access point: 0
+
+On the whole block the session ran for over 9 minutes. With only the cells
+of the 5 um tiles around each spare kept it took 4 min 56 s, and with those
+within about 2 um it takes 1 min 45 s.
+
+spare-05: rings on tie nets
+---------------------------
+
+The router's wiring check counted 26 faults, all rings on tie nets where the
+router reached one pin twice (``Loop spare_c6_tie M1 (85.365, 26.919)``). A
+ring on a tie net carries no signal, so the final step counts them apart and
+fails on any other fault::
+
+   Wiring faults (router's check): 26
+   Rings on tie nets among them: 26
+
+Result
+------
+
+The final step timed both modes on the flow's parasitics against 1.1's final
+database, in ps::
+
+   mode   corner      setup      setup       hold       hold
+                     before      after     before      after
+   func   ss           6.85       6.85      24.90      24.91
+   func   ff         146.34     146.34       9.21       9.21
+   shift  ss        4573.97    4573.72      24.90      24.91
+   shift  ff        4776.35    4776.25       9.21       9.21
+
+The global route of the tie nets ended without overflow, and its tightest
+place (75.6, 6.5) to (77.8, 8.6) um used 23% of what detailed routing can
+fill. The sign-off figures are in ``release_1.2.rst``.
+
+Not done by the stage: hold repair and TT timing, which need none as no
+functional net changes, and a check that the rings on tie nets are the only
+wiring faults that the sign-off's routing check would accept.
