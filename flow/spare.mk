@@ -36,7 +36,7 @@ spare_inputs_plan = $(SPARE_START).def $(FLOW_DIR)/spare_plan.py $(SPARE_MIX) $(
 spare_inputs_0_baseline = $(SPARE_START).odb $(SPARE_START).spef $(eco_common) $(FLOW_MODE_SDC) $(FLOW_DIR)/eco/baseline.tcl
 spare_inputs_1_place = $(SPARE_START).odb $(SPARE_RESULTS)/plan/spares.tsv $(spare_common) $(FLOW_DIR)/spare/place.tcl
 spare_inputs_2_route = $(SPARE_RESULTS)/spare_1_place.odb $(spare_common) $(FLOW_DIR)/spare/route.tcl \
-  $(FLOW_DIR)/spare_splice.py
+  $(FLOW_DIR)/spare_splice.py $(FLOW_DIR)/spare_keepout.py
 spare_inputs_final = $(SPARE_RESULTS)/spare_2_route.def $(SPARE_RESULTS)/eco_0_baseline.slack $(spare_common) \
   $(FLOW_MODE_SDC) $(FLOW_DIR)/spare/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
 spare_inputs_access = $(SPARE_RESULTS)/spare_final.odb $(FLOW_DIR)/spare/access.tcl $(FLOW_DIR)/spare/settings.tcl
@@ -82,6 +82,9 @@ $(SPARE_RESULTS)/spare_2_route.def: $(SPARE_RESULTS)/spare_2_route.stamp $(FLOW_
 	@mkdir -p $(SPARE_RESULTS)/logs
 	@echo "spare step 2_route"
 	@rm -f $@
+	@$(PYTHON) $(FLOW_DIR)/spare_keepout.py --def $(SPARE_RESULTS)/spare_1_place.def \
+	  --out $(SPARE_RESULTS)/spare_2_route.keepout > $(SPARE_RESULTS)/logs/2_keepout.log 2>&1 \
+	  || (cat $(SPARE_RESULTS)/logs/2_keepout.log; exit 1)
 	@$(spare_env) $(PNR) $(FLOW_DIR)/spare/route.tcl > $(SPARE_RESULTS)/logs/2_route.log 2>&1 \
 	  || (tail -n 30 $(SPARE_RESULTS)/logs/2_route.log; echo "spare step 2_route failed"; exit 1)
 	@$(PYTHON) $(FLOW_DIR)/check_overflow.py $(SPARE_RESULTS)/logs/2_route.log

@@ -11,6 +11,7 @@ from pathlib import Path
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 FILL = ("FILLER", "DECAP")
 M2_ROW_TRACKS = (45, 81, 117, 153, 189, 225)   # nm above a row's base, the rails aside
+CLOCK_GROWTH = 36                               # nm, one M2 or M3 track
 
 
 class PlanError(Exception):
@@ -145,6 +146,10 @@ class Layout:
     def net_layers(self, text):
         widths = {"M1": 18, "M2": 18, "M3": 18}
         for statement in sections(text, "NETS"):
+            # A clock wire counts a track wider on each side, so that no spare pin or tie wire
+            # needs the tracks beside it
+            grow = CLOCK_GROWTH if "+ USE CLOCK" in statement else 0
+            first = {layer: len(shapes) for layer, shapes in self.shapes.items()}
             for part in re.split(r"\s(?=NEW |\+ ROUTED |\+ FIXED )", statement):
                 match = re.search(r"(?:NEW|ROUTED|FIXED) (M\d) \( (-?\d+) (-?\d+)(?: (\d+))? \)( \( (\S+) (\S+)(?: (\d+))? \))?(?: (\w+))?", part)
                 if not match:
@@ -172,6 +177,15 @@ class Layout:
                 if rect and layer in self.shapes:
                     x0, y0, x1, y1 = (int(v) for v in rect.groups())
                     self.shapes[layer].append((x + x0, y + y0, x + x1, y + y1))
+            if grow:
+                for layer in ("M2", "M3"):
+                    shapes = self.shapes[layer]
+                    for index in range(first[layer], len(shapes)):
+                        x0, y0, x1, y1 = shapes[index]
+                        if layer == "M2":
+                            shapes[index] = (x0, y0 - grow, x1, y1 + grow)
+                        else:
+                            shapes[index] = (x0 - grow, y0, x1 + grow, y1)
 
 
 def read_tech_vias(path, units):

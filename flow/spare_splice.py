@@ -69,7 +69,10 @@ def main():
             vias = set(re.findall(r"\) (VIA\w+)", text))
             if not layers <= set(args.layers) or not vias <= set(args.vias):
                 raise SpliceError(f"{name} has wiring on {sorted(layers | vias)}, beyond {args.layers} {args.vias}")
-            wiring[name] = routed[first:last + 1]
+            # The scratch session's spacing rule stays behind: the wiring keeps the default widths
+            wiring[name] = [re.sub(r" \+ NONDEFAULTRULE \S+", "", line) for line in routed[first:last + 1]]
+            if any("NONDEFAULTRULE" in line for line in wiring[name]):
+                raise SpliceError(f"{name} keeps a rule that this script can not take off")
     except SpliceError as error:
         sys.exit(f"FAIL: {error}")
 

@@ -40,6 +40,27 @@ foreach net [$block getNets] {
 }
 puts "Held $held nets as special wiring, routing [llength $tie_nets] tie nets"
 
+# TIE SPACING
+# A tie wire on the track next to a 1.1 clock wire adds to its load and moves the insertion
+# delays of 1.1. The router keeps the spacing rule only between the nets that it routes, so
+# the free tracks beside the held clock wires near the clusters are blocked as well.
+create_ndr -name spare_tie -spacing $spare_tie_spacing
+foreach net $tie_nets {
+  assign_ndr -ndr spare_tie -net [$net getName]
+}
+
+set handle [open $results/spare_2_route.keepout]
+set keepouts 0
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line \t] layer x0 y0 x1 y1
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  incr keepouts
+}
+close $handle
+
 # GLOBAL ROUTE
 set_routing_layers -signal $spare_signal_layers
 global_route -congestion_report_file $reports/spare_2_route.congestion.rpt -verbose
@@ -49,7 +70,23 @@ set drc_file $reports/spare_2_route.drc.rpt
 file delete $drc_file
 detailed_route -output_drc $drc_file -bottom_routing_layer $spare_route_bottom -top_routing_layer $spare_route_top \
   -droute_end_iter $spare_route_iterations -verbose 1
-set drc_count [count_violations $drc_file]
+set all_count [count_violations $drc_file]
+
+# A held wire beside a keep-out breaks a spacing rule in this session only, since the
+# keep-outs never leave it. Every other violation counts.
+set handle [open $drc_file]
+set entries [regexp -all -inline -line {^\s*srcs:.*$} [read $handle]]
+close $handle
+set artifacts 0
+foreach entry $entries {
+  if {[string match *obstruction:* $entry] && ![string match *spare_* $entry]} {
+    incr artifacts
+  }
+}
+if {[llength $entries] != $all_count} {
+  error "$drc_file lists $all_count violations but [llength $entries] sources that this stage can read"
+}
+set drc_count [expr {$all_count - $artifacts}]
 
 set bare {}
 foreach net $tie_nets {
@@ -60,6 +97,8 @@ foreach net $tie_nets {
 write_def $results/spare_2_route.scratch.def
 
 set lines [list "Spare route: [llength $tie_nets] tie nets routed on $spare_route_bottom to $spare_route_top, $held nets held" \
+  "Keep-outs beside held clock wires: $keepouts" \
+  "Held wires against a keep-out, this session only: $artifacts" \
   "Router violations: $drc_count" "Tie nets without wire: [llength $bare]"]
 lappend lines {*}[list_lines "Tie nets without wire" $bare]
 write_spare_report 2_route $lines
