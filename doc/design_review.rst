@@ -10,7 +10,8 @@ saturation counters made as an ECO, was reviewed in the same way against
 the 1.0 documents and added cases E1 to E3, and the plan of speed grade
 1125, release 1.1's function laid out at 888 ps, added cases S1 to S5.
 Every case below held against the plan, and the plan was changed. The last column names the bench run,
-assertion or layout run that shows each case.
+assertion or layout run that shows each case. The review of release 1.2
+follows in a part of its own.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +228,83 @@ assertion or layout run that shows each case.
      - first placed timing of the grade (runs grade-01 and grade-04 in
        ``runs/grade_1125_layout.rst``: 7 and 11 failing endpoints after
        synthesis at 888 ps, before the placement repair)
+
+Review of the release 1.2 plan (spare cells in the 1.1 layout)
+--------------------------------------------------------------
+
+The plan of release 1.2, spare cells placed in the fill space of the 1.1
+layout for metal-only fixes, was reviewed in the same way against the 1.1
+documents and the layout flow, and added cases P1 to P5. Each case held
+against the plan, and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The sizing case, ``FRAMING_ERRORS`` and ``CONFIG_ERRORS`` stopping at
+       0xFFFFFFFF, assumed true flop outputs. Every flop is a scan flop
+       with ``QN`` only, so the first level of the all-ones detect is an
+       OR4 on ``QN``, or an AND4 where the netlist has true bits. A
+       ``u_control`` cluster held one OR4, which put about 8 within 30 um
+       of the counters against the 16 needed.
+     - high
+     - The detect is worked out on ``QN``: eight OR4, two OR4, an OR2 and
+       an AND2 for each counter. Clusters in ``u_control`` carry two AND4x1
+       and two OR4x1, at least 20 of each lie within 30 um of the counter
+       flops, and release 1.2 carries a paper plan of the fix.
+     - the record "Metal fix plan for saturating error counters" (nets
+       cut, spares used, distances), checked against the layout by
+       ``make spare-fix-plan``: 24 spares, 20 of them OR4x1, with a NOR2
+       and an OR2 for ``CONFIG_ERRORS``, whose enable is active low; reach
+       in ``make spare-check-spares``
+   * - P2
+     - The scan target check counts every cell with an ``SI`` pin as a scan
+       flop and fails any flop on no chain, so about 65 spare SDFHx1 would
+       fail it.
+     - high
+     - The check lists apart a ``spare_*`` flop with ``CLK``, ``D``,
+       ``SE`` and ``SI`` on a tie net and ``QN`` open, and fails any other
+       flop off a chain. Its self-test gains a spare with a live clock,
+       which must fail.
+     - scan target check on the 1.2 layout (``make spare-check-targets``)
+       and on its broken copies (``make spare-check-targets-test``)
+   * - P3
+     - The router moves neighbouring wires and clock trunks whatever their
+       wire type, and 1.1's ECO routed 3,845 nets again for 2,843 released.
+       About 65 tie nets with about 2,600 pins under 1.1's M2 wiring could
+       shift crossing and port slack while the worst slack stays put, and
+       the frozen clock tree check does not compare wires.
+     - high
+     - The tie nets are routed on M1 to M3 with every 1.1 net held as
+       fixed special wiring. The sign-off's frozen table keeps the wiring
+       on M4 to M9, and a goal holds the nets routed again to the number of
+       tie nets. Interface slack stays within 0.5 ps of 1.1's and the
+       crossing at or above 1.1's. The global route reports its overflow.
+     - frozen layers and goals of the 1.2 sign-off (run signoff-spare-NN:
+       wiring on M4 to M9 and V3 to V8 unchanged, 65 nets routed again),
+       port and crossing slack against 1.1's (``make spare-check-paths``),
+       overflow of the route step (``make spare-flow``)
+   * - P4
+     - The plan swapped only the GDS, DEF, LEF and netlist of the hand-off
+       set, but the hand-off check reads the netlist with the SPEF and
+       expects no unmatched object, and 1.1's SPEF has no tie nets.
+     - medium
+     - The whole set is written from the 1.2 database, and its arcs and
+       insertion delays are compared with 1.1's.
+     - hand-off check on the 1.2 set (``make spare-handoff-check``)
+   * - P5
+     - The flow's don't-use list bars every xp cell, which was 9 of the 16
+       planned spare types, the 4-input gates among them. The block has
+       never placed, accessed or timed them, they are slow at SS
+       (NOR4xp25 about 25 ps per fF), and with outputs open a pin without
+       access would be found only in the metal fix.
+     - medium
+     - Spares are drawn from the cells the flow may use, and the router's
+       pin access is checked for every spare pin, outputs included.
+     - pin access report of the 1.2 layout stage (``make spare-flow``)

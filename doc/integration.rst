@@ -341,6 +341,68 @@ do not fit the grade. Chain 6 passes from ``axi_clk`` to ``clk`` once,
 through ``scan_lockup_6``. The grade's patterns are made from the order in
 ``mmoe_tower_1125.scan.def`` of its hand-off set.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with spare cells in its base layers, so that a
+fix found after the base masks are made can be made in metal only. The
+function, constraints, clock trees and scan chains are those of 1.1, and
+every 1.1 cell keeps its place and its wiring. The spares are standard
+cells of the kit in the fill space of the rows, in clusters of 16 spares
+(18 in the tiles of ``u_control``) and a tie cell. Every spare input is tied
+low through the tie cell of its cluster, every output is open, and the tie
+nets use M1 to M3 only. The mix, the placement rules and the way a metal
+fix takes a spare into use are in the specification, section Spare cells
+(release 1.2).
+
+For the chip, 1.2 takes the slot of release 1.1 as it is:
+
+* The outline is the same, and the abstract has the same 678 pins as that of
+  1.0, in name, order, layer and shape (``make spare-lef-pins``).
+* The clock skew rule of release 1.1 holds unchanged. The port slack of
+  1.2 must stay within 0.5 ps of 1.1's, and the crossing slack at or above
+  the figures that set the rule (``make spare-check-paths``). The slack of
+  the release run is given in the README.
+* The scan chains are those of 1.1, and the scan chain file of the 1.2 set
+  equals that of 1.1, so the test patterns of 1.1 apply. The spare flops
+  are on no chain.
+* Workload power and IR drop of the release run are given in the README.
+
+``make spare-handoff`` writes the 1.2 set into ``build/spare/handoff``. It
+has the files of the table above, with the same names, all written afresh
+from the 1.2 database, because the hand-off check reads the netlist with
+the SPEF and 1.1's SPEF has no tie nets. The set adds one file:
+
+===========================  ==========================================
+File                         Contents
+===========================  ==========================================
+``mmoe_tower.spares.csv``    One row for each spare and tie cell:
+                             instance, cell, x and y of its origin in
+                             um, orientation and cluster
+===========================  ==========================================
+
+The spare table is generated from the final DEF by
+``scripts/spare_table.py``, and it is the list from which a later metal fix
+picks its spares.
+
+``make spare-handoff-check`` checks the set as ``make handoff-check``
+checks that of 1.0, and also:
+
+* holds the spare table to the final DEF,
+* compares the scan chain file with that of 1.1, which it must equal,
+* compares both timing views and ``views.txt`` with 1.1's
+  (``flow/compare_views.py``). Every arc table must lie within 0.5 ps of
+  1.1's, and the insertion delays must equal 1.1's as written.
+
+The spares and tie cells are ordinary cells of the kit and are merged into
+the GDS like the other standard cells, so the chip's DRC, LVS and memory
+merge are as for release 1.1. The memories are still empty cells in the
+GDS, and the generic via cells must still be renamed on a clash.
+
+A later release that takes spares into use changes metal layers only. If it
+uses a spare flop, that flop joins a scan chain, so its scan chain file and
+test patterns will differ from those of 1.1 and 1.2.
+
 Known limits and estimates
 --------------------------
 

@@ -487,6 +487,194 @@ Every chain is flushed in four-state simulation of the routed netlist,
 once with both clocks in phase and once with each clock in turn 1.5 ns late.
 In run scan-01 all 16 chains passed all three flushes.
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 is release 1.1 with spare cells in its base layers, so that a
+fix found after the base masks are made can be made in metal only. The
+function, RTL, constraints, clock trees and scan chains are those of 1.1,
+and every 1.1 cell keeps its place and its wiring. The chip can therefore
+take 1.2 into the slot of 1.1 with the same clock skew rule and the same
+test patterns. The layout is signed off as the level ``mmoe_tower_spare``
+(``signoff/mmoe_tower_spare.toml``), which includes the limits of releases
+1.0 and 1.1 unchanged, and the bench is that of release 1.1.
+
+Cluster mix
+~~~~~~~~~~~
+
+The spares stand in clusters, and each cluster has a tie cell (``tielo``)
+of its own. Every cell is the RVT variant (``_ASAP7_75t_R``) of a cell that
+the flow itself may use. The flow's don't-use list bars the xp and x1p
+cells, and the block has never placed, accessed or timed them.
+
+==========  ============  ===========  =========================
+Type        Cell          Per cluster  Added in ``u_control``
+==========  ============  ===========  =========================
+``inv``     ``INVx1``     2
+``buf``     ``BUFx2``     1
+``nand2``   ``NAND2x1``   2
+``nor2``    ``NOR2x1``    2
+``and2``    ``AND2x2``    1
+``or2``     ``OR2x2``     1
+``aoi22``   ``AOI22x1``   1
+``oai22``   ``OAI22x1``   1
+``ao21``    ``AO21x1``    1
+``xor2``    ``XOR2x1``    1
+``and4``    ``AND4x1``    1            1
+``or4``     ``OR4x1``     1            1
+``sdfh``    ``SDFHx1``    1
+``tielo``   ``TIELOx1``   1
+==========  ============  ===========  =========================
+
+A cluster takes about 1.85 um2 with its tie cell, and 2.06 um2 in the
+``u_control`` tiles, where the second AND4x1 and OR4x1 serve the sizing
+case below. Clusters are numbered ``c0``, ``c1`` and so on. A spare is
+named ``spare_<cluster>_<type>_<n>`` (``spare_c17_or4_0``), the tie cell
+``spare_<cluster>_tielo`` and its net ``spare_<cluster>_tie``. The checks,
+the sign-off's exception and the spare table of the hand-off set find the
+spares by these names.
+
+Placement and coverage
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cluster sites start on a grid of 20 um over the standard-cell area, and of
+10 um over the tiles of ``u_control`` and ``u_axi``. A unit's area is the
+set of 10 um tiles, counted from the core's lower-left corner, that hold the
+placed origin of one of its registers. Combinational gates carry no unit
+name in the flat netlist, so only the registers mark the area.
+
+Each cell of a cluster is placed as close to its site as it fits, within
+3 um, or 4.5 or 6 um where the room is short. A spare goes only where:
+
+* the 1.1 rows hold fill, so never on a tap cell, and never in a macro
+  halo, because the rows stop 2.16 um short of every macro,
+* its own M1 and M2 shapes keep clear of the 1.1 wiring,
+* each of its pins has a free M2 access point with a free M3 track above it,
+  and a clock wire counts a track wider on each side for both rules.
+
+Every 1.1 standard cell must lie within 25 um of a spare of each
+combinational type, measured as x plus y between cell centres, and within
+15 um in the ``u_control`` and ``u_axi`` tiles. A cell that no cluster
+reaches gets a cluster centred on it. Clusters that no cell needs for its
+coverage are then dropped, those outside ``u_control`` first, as long as the
+sizing case keeps its reach. The reach is at least 20 OR4x1, 20 AND4x1,
+4 OR2x2 and 4 AND2x2 within 30 um of the nearest flop of the two error
+counters. When it drops clusters the plan keeps at least 24, 24, 6 and 6
+of them, for a margin.
+
+The 1.2 layout has these figures (``make spare-check-spares`` and the
+reports of the layout stage, run signoff-spare-NN):
+
+====================================  ==========================================
+Figure                                Value
+====================================  ==========================================
+Clusters                              65 (20 in ``u_control`` tiles, 6 in
+                                      ``u_axi`` tiles)
+Cells                                 1,080 spares and 65 tie cells
+Area                                  124.4 um2, 1.55% of the 8,048 um2 of 1.1's
+                                      standard cells
+Worst distance to a spare of a type   24.9 um, and 14.9 um in the unit tiles
+Within 30 um of the error counters    25 OR4x1, 25 AND4x1, 13 OR2x2, 13 AND2x2
+Spare pins with an access point       3,905 of 3,905
+====================================  ==========================================
+
+Ties and open outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input, the flop's ``CLK``, ``D``, ``SE`` and ``SI`` among them,
+is tied low through the TIELOx1 of its cluster, and every output is open.
+The spare flop joins no clock tree and no scan chain. The scan target check
+lists a flop named ``spare_*`` apart when every input is on a tie net and
+its output is open, and fails any other flop that is on no chain, so a spare
+flop that a fix has connected only in part is caught. The tie nets are wired
+on M1 to M3 only.
+
+Layout
+~~~~~~
+
+The layout stage (``flow/spare.mk``, ``make spare-flow``) starts from the
+final 1.1 database. Each step saves a database and runs again only when the
+content of its inputs changes.
+
+#. Plan. ``flow/spare_plan.py`` picks the sites and cells from the 1.1 final
+   DEF.
+#. Place. Fill is removed only where a spare goes, the spares are placed and
+   fixed, the tie nets are made, and the rows are filled again.
+#. Route. The router moves neighbouring wires and clock trunks whatever
+   their wire type, so the tie nets are routed in a scratch session, read
+   from DEF, in which every 1.1 net is held as fixed special wiring. The tie
+   nets are routed globally, with a congestion report and no overflow
+   allowed, and in detail on M1 to M3. They keep one free track to each
+   other, and keep-outs block the free tracks beside the held clock wires
+   near the clusters (``flow/spare_keepout.py``), because a tie wire beside a
+   clock wire adds to its load and moves the insertion delays of 1.1. Only
+   their wiring goes back into the placed layout (``flow/spare_splice.py``).
+#. Final. Database, DEF, netlist and parasitics, and timing against 1.1's
+   figures.
+#. Pin access. The router's access points for every spare pin, outputs
+   included, because an output that cannot be reached would otherwise be
+   found only in the metal fix.
+
+The router's wiring check counts a ring where it reached a pin twice. A ring
+on a tie net carries no signal, so the stage counts those apart and fails on
+any other wiring fault.
+
+The sign-off compares the layout with the 1.1 final DEF. Ports, pins, pin
+order, outline, placement, clock tree and logic must be unchanged apart from
+the cells and nets named ``spare_*``, and so must the wiring on M4 to M9 and
+V3 to V8. Its goals allow at most 2,290 cells added (twice the plan's
+1,145), none removed, resized or moved, and at most 65 nets routed again,
+one tie net for each cluster. ``make spare-check-paths`` holds the worst
+and interface slack of 1.2 within 0.5 ps of 1.1's. The setup slack of each
+crossing at SS must stay at 27.8 ps or more, the skew that release 1.1
+allows, and its hold slack at FF at 1.1's or more.
+
+Metal fix
+~~~~~~~~~
+
+A gate is taken into use by cutting the tie wire at each input pin that the
+fix needs, on M2 or M3, and wiring the pin to its new source. The output,
+open in 1.2, is wired to its loads. Inputs that the fix does not use stay
+tied.
+
+The spare flop needs more:
+
+* ``CLK`` is wired to the nearest leaf net of the right clock tree (``clk``
+  or ``axi_clk``), ``SE`` to the ``scan_en`` net and ``D`` to the new logic.
+* The flop is stitched into a chain in metal. Its ``SI`` is taken from a
+  neighbouring flop's ``QN``, and its own ``QN`` drives the ``SI`` that the
+  neighbour drove before. The scan target check then requires it on a chain.
+* The scan chain file and the test patterns change. The chain is one flop
+  longer, and since every flop inverts, its polarity turns too. The balance
+  of the 16 chains (lengths within 4 flops) must be checked again.
+
+The timing of every new path is checked on the patched layout.
+
+Sizing case
+~~~~~~~~~~~
+
+Software asked that ``FRAMING_ERRORS`` and ``CONFIG_ERRORS`` stop at
+0xFFFFFFFF instead of wrapping. The change is left to a later release and is
+not made in 1.2, but it sized the mix. Each counter needs a 32-bit all-ones
+detect on its own flops and a gate that takes "not full" into its enable.
+Every flop is a scan flop with ``QN`` only, so the first level of the detect
+is an OR4 of four ``QN`` nets, low when its four bits are all ones, or an
+AND4 where the netlist has a true-bit net for each of the four. Eight such
+gates, two OR4 above them and two two-input gates make one counter's fix.
+
+The paper plan was worked out from the 1.1 netlist on the 1.2 spares and is
+kept in the record "Metal fix plan for saturating error counters". No group
+has true-bit nets for all four bits, so every first level is an OR4. For
+``FRAMING_ERRORS`` the enable net ``_017346_`` is cut at its driver, and an
+OR2x2 and an AND2x2 follow the ten OR4x1. The enable of ``CONFIG_ERRORS``
+is active low at its cut point ``_034957_``, so a NOR2x1 gives "full" and an
+OR2x2 takes it into the enable. The fix uses 24 spares, 20 of them OR4x1,
+none twice, and the longest distance from a spare to a source or load is
+37.8 um. The plan's logic was simulated on 16,384 patterns for each
+counter, and no timing analysis, routing or formal check was run on it.
+``make spare-fix-plan`` checks that the record is what the plan gives on the
+1.2 layout.
+
 Speed grade 1125
 ----------------
 

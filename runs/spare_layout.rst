@@ -1,7 +1,7 @@
 Release 1.2: spare stage on the 1.1 layout
 ==========================================
 
-Runs spare-01 to spare-05 built the spare stage on the final 1.1 database
+Runs spare-01 to spare-07 built the spare stage on the final 1.1 database
 (``make spare-flow``). The plan reads the 1.1 final DEF, and each later step
 saves its own database. From the plan to the access report a run takes about
 3 minutes on 8 threads, 1 min 45 s of it in the pin access session. Slack is
@@ -85,6 +85,33 @@ fails on any other fault::
 
    Wiring faults (router's check): 26
    Rings on tie nets among them: 26
+
+spare-06: tie wires beside clock wires (signoff-spare-01)
+---------------------------------------------------------
+
+The whole sign-off of spare-05 passed every check, but its worst setup slack
+was +8.7 ps against 1.1's +9.9 ps, outside the 0.5 ps that 1.2 may move. The
+path is 1.1's own worst, ``sample_in_valid`` into the sample-in clock gate,
+whose input delay counts from the latest register clock arrival. In 1.1 that
+is ``u_task_output.half[0][8]`` at 388.9 ps. In spare-05 a tie wire ran on
+the track next to the leaf net ``clknet_leaf_5__009108_``, and the register
+``g_group[4].u_group.g_lane[2].u_lane.accumulator[9]`` on it arrived at
+390.1 ps, 1.2 ps later, which moved the port's budget by as much. Tie wires
+ran beside 773 of 1.1's nets, 36 of them clock nets, for 318 um.
+
+The router's own extraction had shown no change, so this was seen only at
+sign-off.
+
+Fix: the tie nets get a spacing rule of one free track, and the free tracks
+beside the held clock wires near the clusters are blocked by keep-outs in
+the scratch session (``flow/spare_keepout.py``). The router keeps the
+spacing rule only between the nets that it routes, so the rule alone still
+left tie wires beside 27 clock nets. The plan counts each clock wire a track
+wider, so that no spare pin needs the tracks beside it. Held wires that end
+next to a keep-out break a spacing rule in that session only (152 such
+markers), and the step counts them apart, since the keep-outs never leave
+it. In spare-07 no tie wire runs beside a clock wire, and tie wires still
+run beside 627 other nets for 222 um.
 
 Result
 ------
