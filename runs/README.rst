@@ -291,3 +291,27 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8145.5
+   * - spare-01 to spare-05, spare stage on the 1.1 database (spare_layout)
+     - GDS
+     - 6.9
+     - 0.0
+     - 9.2
+     - 0
+     - 0
+     - 8172.5
+   * - signoff-spare-01, whole sign-off of spare-05 with --record (spare_layout)
+     - sign-off PASS
+     - 8.7
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8172.5
+   * - spare-06 and spare-07, tie wires kept off the tracks beside clock wires (spare_layout)
+     - GDS
+     - 6.9
+     - 0.0
+     - 9.2
+     - 0
+     - 0
+     - 8172.5
