@@ -315,3 +315,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8172.5
+   * - signoff-spare-02, whole sign-off of spare-07 with --record (spare_layout)
+     - sign-off PASS
+     - 7.7
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8172.5

@@ -48,10 +48,10 @@ mmoe_tower_spare,core_area_um2,31199.3
 mmoe_tower_spare,die_area_um2,32757.2
 mmoe_tower_spare,excepted_endpoints,0
 mmoe_tower_spare,exceptions,2
-mmoe_tower_spare,hold_slack_ns,0.008171
+mmoe_tower_spare,hold_slack_ns,0.008169
 mmoe_tower_spare,period_ns,0.941
-mmoe_tower_spare,power_mw,59.269
-mmoe_tower_spare,setup_slack_ns,0.008726
+mmoe_tower_spare,power_mw,59.2687
+mmoe_tower_spare,setup_slack_ns,0.007718
 mmoe_tower_spare,synth_cells,46266
 mmoe_tower_spare,timed_endpoints,35878
-mmoe_tower_spare,wire_length_um,372112
+mmoe_tower_spare,wire_length_um,372224

@@ -113,6 +113,27 @@ markers), and the step counts them apart, since the keep-outs never leave
 it. In spare-07 no tie wire runs beside a clock wire, and tie wires still
 run beside 627 other nets for 222 um.
 
+signoff-spare-02: the sign-off of spare-07
+------------------------------------------
+
+The whole sign-off of spare-07 (``make spare-signoff`` with ``--record``)
+again passed every check::
+
+   SIGNOFF PASS mmoe_tower_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Hold at FF is +8.169 ps, as in 1.1, the mean ``clk`` arrival at SS is
+364.243 ps against 1.1's 364.239 ps, and power is 59.27 mW, as in 1.1. The
+worst setup slack is +7.7 ps, still outside 0.5 ps of 1.1's +9.9 ps. It is
+the same path, and the clock arrivals and clock net loads on it are those of
+1.1 to 0.01 ps (a timing session on both netlists with their sign-off
+parasitics). What moved is the reference pin of the port's budget: the
+constraints take the register whose clock arrival lies nearest the mean,
+and the 0.004 ps shift of the mean chose
+``g_group[1].u_group.g_lane[1].u_lane.accumulator[12]`` (391.1 ps at SS)
+where 1.1 has ``u_task_output.half[0][8]`` (388.9 ps). This is open: the
+mean must come out exactly as in 1.1, or the target's reading of this
+budget settled.
+
 Result
 ------
 
