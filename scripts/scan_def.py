@@ -46,6 +46,8 @@ def trace(netlist_path, model_files):
     except scan_sim.ChainError as error:
         raise CheckError(f"{netlist_path}: {error}")
     problems = [f"chain {chain.index} {chain.error}" for chain in chains if chain.error]
+    # Unused spare flops stay off the chains by design, as the scan shift simulation lists them
+    _, orphans = scan_sim.spare_flops(netlist, outputs, orphans)
     if orphans:
         problems.append(f"{len(orphans)} flops or latches on no chain, such as {orphans[0]}")
     if shared:
