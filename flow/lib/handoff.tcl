@@ -113,24 +113,33 @@ if {$view eq "lef"} {
     }
   }
 
+  # The supply pins are written after the signal pins, VDD first, whatever order the
+  # database holds its pins in (a layout read from DEF holds them first)
   set file [open $output w]
   set skip 0
+  set supplies 0
   foreach line $lines {
     if {[regexp {^\s*PIN\s+(VDD|VSS)\M} $line -> name]} {
       set skip 1
-      puts $file "  PIN $name"
-      puts $file "    DIRECTION INOUT ;"
-      puts $file "    USE [expr {$name eq {VDD} ? {POWER} : {GROUND}}] ;"
-      puts $file "    PORT"
-      foreach layer $supply_layers {
-        puts $file "      LAYER $layer ;"
-        puts $file [join [lef_rects "        " $straps($name,$layer) $dbu] \n]
-      }
-      puts $file "    END"
-      puts $file "  END $name"
+      incr supplies
     } elseif {$skip == 1 && [regexp {^\s*END\s+(VDD|VSS)\M} $line]} {
       set skip 0
     } elseif {[regexp {^\s*OBS\M} $line]} {
+      if {$supplies != 2} {
+        error "the tool's abstract has $supplies supply pins before OBS, not VDD and VSS"
+      }
+      foreach name {VDD VSS} {
+        puts $file "  PIN $name"
+        puts $file "    DIRECTION INOUT ;"
+        puts $file "    USE [expr {$name eq {VDD} ? {POWER} : {GROUND}}] ;"
+        puts $file "    PORT"
+        foreach layer $supply_layers {
+          puts $file "      LAYER $layer ;"
+          puts $file [join [lef_rects "        " $straps($name,$layer) $dbu] \n]
+        }
+        puts $file "    END"
+        puts $file "  END $name"
+      }
       set skip 2
       puts $file "  OBS"
       foreach layer $blocked_layers {
