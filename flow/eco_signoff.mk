@@ -7,6 +7,8 @@ ECO_SIGNOFF_DIR   := build/signoff/mmoe_tower_eco
 ECO_SIGNOFF_RUNS  := build/eco/signoff_runs
 ECO_CHECKS        := build/eco/checks
 ECO_HANDOFF       := build/eco/handoff
+# Set here too, as rules below name it before flow/eco.mk is read
+ECO_FLOW_RESULTS  ?= build/eco/flow
 ECO_FINAL_STEM    ?= $(ECO_FLOW_RESULTS)/eco_final
 ECO_CHAIN_REPORT  ?= $(ECO_FLOW_RESULTS)/reports/scan_chains.txt
 ECO_DRC_SEEDS     ?= 1 2 3 4
