@@ -14,6 +14,8 @@ INTERFACES = ["sample_in_data_valid", "sample_in_ready", "task_out", "task_out_r
 CROSSINGS = ["axi_clk_to_clk", "clk_to_axi_clk"]
 CROSSING_SETUP_FLOOR = 27.8            # ps at SS, the specification's
 HEADER = re.compile(r"^MODE (\S+) CORNER (\S+) SPEF (\S+)$")
+REFERENCE = re.compile(r"^REFERENCE (\S+) (\S+)$")
+CLOCKS = ["clk", "axi_clk"]
 
 
 class ReportError(Exception):
@@ -38,6 +40,18 @@ def read_report(path):
     mode, corner = path.stem.split("_")
     if not header or header.group(1) != mode or header.group(2) != corner:
         raise ReportError(f"{path}: the first line is not 'MODE {mode} CORNER {corner} SPEF ...'")
+
+    # The register each clock's port budgets count from
+    references = {}
+    for line in lines:
+        if line.startswith("REFERENCE"):
+            found = REFERENCE.match(line)
+            if not found or found.group(1) in references:
+                raise ReportError(f"{path}: unreadable or repeated line {line!r}")
+            references[found.group(1)] = found.group(2)
+    missing = [clock for clock in CLOCKS if clock not in references]
+    if missing:
+        raise ReportError(f"{path}: no REFERENCE line for {' '.join(missing)}")
 
     interfaces = {}
     for line in lines:
@@ -69,7 +83,7 @@ def read_report(path):
         if not slacks:
             raise ReportError(f"{path}: no {check} path in the worst paths")
         worst[check] = min(slacks)
-    return {"spef": header.group(3), "interfaces": interfaces, "worst": worst}
+    return {"spef": header.group(3), "references": references, "interfaces": interfaces, "worst": worst}
 
 
 def read_folder(folder):
@@ -139,6 +153,8 @@ def main():
     parser.add_argument("--reference", type=Path, required=True, help="folder of the reference release's path reports")
     parser.add_argument("--candidate", type=Path, required=True, help="folder of the candidate release's path reports")
     parser.add_argument("--tolerance", type=float, default=0.5, help="largest slack difference, ps")
+    parser.add_argument("--same-reference", action="store_true",
+                        help="the candidate's port budgets must count from the reference's registers")
     args = parser.parse_args()
 
     reference, reference_errors = read_folder(args.reference)
@@ -155,6 +171,20 @@ def main():
         for corner in CORNERS:
             print(f"  {mode}_{corner}: reference SPEF {reference[mode, corner]['spef']}, "
                   f"candidate SPEF {candidate[mode, corner]['spef']}")
+    print("Registers that the port budgets count from (reference / candidate):")
+    moved = []
+    for mode in MODES:
+        for corner in CORNERS:
+            for clock in CLOCKS:
+                ref = reference[mode, corner]["references"][clock]
+                cand = candidate[mode, corner]["references"][clock]
+                print(f"  {mode}_{corner} {clock}: {ref} / {'same' if cand == ref else cand}")
+                if cand != ref:
+                    moved.append(f"{mode}_{corner} {clock}")
+    if args.same_reference and moved:
+        print(f"FAIL: the candidate's reference register differs from the reference's in {', '.join(moved)}")
+        print("SLACK COMPARISON FAIL")
+        sys.exit(1)
     print("Interface slacks are read as written, to 0.1 ps. Worst paths are from the reports' path listings, "
           "to 0.0001 ps.")
     print(f"Floor rows give the limit in the reference column: {CROSSING_SETUP_FLOOR} ps of setup at SS, and the "

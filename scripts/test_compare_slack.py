@@ -12,8 +12,9 @@ COMPARE = Path(__file__).with_name("compare_slack.py")
 REPORTS = [f"{mode}_{corner}.rpt" for mode in MODES for corner in CORNERS]
 
 
-def run(reference, candidate, log):
+def run(reference, candidate, log, same_reference=False):
     command = [sys.executable, str(COMPARE), "--reference", str(reference), "--candidate", str(candidate)]
+    command += ["--same-reference"] if same_reference else []
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     log.write_text(result.stdout + result.stderr)
     lines = result.stdout.strip().splitlines()
@@ -67,12 +68,25 @@ def report_missing(text, reference):
     yield None, None
 
 
+def reference_line_missing(text, reference):
+    yield re.sub(r"^REFERENCE axi_clk .*\n", "", text, count=1, flags=re.M), None
+
+
+# Used with --same-reference only
+def reference_moved(text, reference):
+    yield re.sub(r"^(REFERENCE clk )\S+", r"\g<1>moved_register/CLK", text, count=1, flags=re.M), None
+
+
 FAULTS = [
     ("interface_worse", "func_ss.rpt", interface_worse, "FAIL: beyond"),
     ("crossing_below_floor", "func_ss.rpt", crossing_below_floor, "FAIL: below the floor"),
     ("line_missing", "shift_ff.rpt", line_missing, "no INTERFACE line for memory_in"),
     ("value_unparsed", "func_ff.rpt", value_unparsed, "task_out hold has the unreadable value 'n/a'"),
     ("report_missing", "shift_ss.rpt", report_missing, "shift_ss.rpt: no such report"),
+    ("reference_line_missing", "func_ff.rpt", reference_line_missing, "no REFERENCE line for axi_clk"),
+]
+SAME_REFERENCE_FAULTS = [
+    ("reference_moved", "shift_ss.rpt", reference_moved, "reference register differs from the reference's in shift_ss clk"),
 ]
 
 
@@ -81,24 +95,27 @@ def main():
     parser.add_argument("--reference", type=Path, required=True, help="folder of the reference release's path reports")
     parser.add_argument("--candidate", type=Path, required=True, help="folder whose reports are copied and broken")
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--same-reference", action="store_true",
+                        help="run the comparison with --same-reference, and break a reference register too")
     args = parser.parse_args()
+    faults = FAULTS + (SAME_REFERENCE_FAULTS if args.same_reference else [])
 
     args.work.mkdir(parents=True, exist_ok=True)
     problems = []
 
     # CANDIDATE AGAINST ITSELF
-    status, itself, last = run(args.candidate, args.candidate, args.work / "itself.log")
+    status, itself, last = run(args.candidate, args.candidate, args.work / "itself.log", args.same_reference)
     if status == 0 and last == "SLACK COMPARISON PASS":
         print(f"pass: the candidate against itself: {last}")
     else:
         problems.append(f"the candidate against itself gives '{last}' (exit {status}), see {args.work}/itself.log")
 
     # The unbroken candidate's verdict on each row, against the reference
-    status, unbroken, last = run(args.reference, args.candidate, args.work / "unbroken.log")
+    status, unbroken, last = run(args.reference, args.candidate, args.work / "unbroken.log", args.same_reference)
     print(f"unbroken candidate against the reference: {last}")
 
     # BROKEN COPIES
-    for label, report, fault, expected in FAULTS:
+    for label, report, fault, expected in faults:
         source = args.candidate / report
         if not source.is_file() or not (args.reference / report).is_file():
             problems.append(f"{label}: no {report} in the candidate or the reference")
@@ -125,7 +142,7 @@ def main():
         else:
             (folder / report).write_text(text)
 
-        status, output, last = run(args.reference, folder, folder / "compare.log")
+        status, output, last = run(args.reference, folder, folder / "compare.log", args.same_reference)
         caught = status == 1 and last == "SLACK COMPARISON FAIL" and expected in output
         if row is not None:
             caught = caught and row_verdict(output, row) == "FAIL"
@@ -144,7 +161,7 @@ def main():
     if problems:
         print("SLACK COMPARISON SELF-TEST FAIL")
         sys.exit(1)
-    print(f"SLACK COMPARISON SELF-TEST PASS: {len(FAULTS)} broken copies caught")
+    print(f"SLACK COMPARISON SELF-TEST PASS: {len(faults)} broken copies caught")
 
 
 if __name__ == "__main__":

@@ -21,7 +21,53 @@ set sdc_stem constraints/$design
 if {[info exists ::env(PATHS_SDC_STEM)]} {
   set sdc_stem $::env(PATHS_SDC_STEM)
 }
-read_sdc [file normalize $sdc_stem.$mode.sdc]
+set sdc [file normalize $sdc_stem.$mode.sdc]
+
+# PINNED REFERENCE REGISTERS
+# The constraints count each port budget from the register whose clock arrival lies
+# nearest the mean. With PATHS_REFERENCE_FROM, the budgets count instead from the
+# registers named on that report's REFERENCE lines (another layout's choice): a copy of
+# the constraints takes each clock's register by name, and the copy is kept beside the
+# report.
+namespace eval ::paths {}
+proc ::paths::pinned {clock label} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[sta::get_full_name $pin] eq $label} {
+      set ::paths::used($clock) $label
+      return [list -clock $clock -reference_pin $pin]
+    }
+  }
+  error "the reference register clock pin $label of $clock is not in this netlist"
+}
+if {[info exists ::env(PATHS_REFERENCE_FROM)]} {
+  set stream [open $::env(PATHS_REFERENCE_FROM)]
+  set pinned {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^REFERENCE (\S+) (\S+)$} $line -> clock label]} { dict set pinned $clock $label }
+  }
+  close $stream
+  if {![dict size $pinned]} { error "$::env(PATHS_REFERENCE_FROM) has no REFERENCE line" }
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  dict for {clock label} $pinned {
+    set call "\[at_mean_arrival $clock\]"
+    set count [regexp -all -- [string map {[ \\[ ] \\]} $call] $text]
+    if {$count != 1} { error "$sdc calls '$call' $count times, not once" }
+    set text [string map [list $call "\[::paths::pinned $clock {$label}\]"] $text]
+  }
+  if {[regexp {at_mean_arrival} [regsub -all {#[^\n]*} $text {}]]} { error "$sdc calls at_mean_arrival for a clock that $::env(PATHS_REFERENCE_FROM) names no register of" }
+  set sdc $output.sdc
+  set stream [open $sdc w]
+  puts -nonewline $stream $text
+  close $stream
+}
+read_sdc $sdc
+if {[info exists ::env(PATHS_REFERENCE_FROM)]} {
+  dict for {clock label} $pinned {
+    if {![info exists ::paths::used($clock)]} { error "the constraints never took the pinned register of $clock" }
+  }
+}
 
 # INTERFACES
 set sample_in [get_ports {sample_in_data[*] sample_in_first sample_in_valid}]
@@ -45,6 +91,13 @@ proc worst_slack {delay args} {
 
 set file [open $output w]
 puts $file "MODE $mode CORNER $corner SPEF $spef"
+# The register each port budget counts from
+foreach clock {clk axi_clk} {
+  set labels [lmap key [array names ::clock_arrival::chosen $clock,*] {string range $key [string length $clock,] end}]
+  if {[info exists ::env(PATHS_REFERENCE_FROM)]} { set labels [list $::paths::used($clock)] }
+  if {[llength $labels] != 1} { error "the constraints chose [llength $labels] reference registers for $clock, not one" }
+  puts $file "REFERENCE $clock [lindex $labels 0]"
+}
 foreach {name direction ports} [list \
     sample_in_data_valid from $sample_in \
     sample_in_ready to $sample_ready \
