@@ -134,6 +134,94 @@ where 1.1 has ``u_task_output.half[0][8]`` (388.9 ps). This is open: the
 mean must come out exactly as in 1.1, or the target's reading of this
 budget settled.
 
+The reference register, read in both layouts
+--------------------------------------------
+
+A timing session at SS on each layout's final database and sign-off
+parasitics, with the constraints read as the sign-off reads them, listed
+every ``clk`` register's clock arrival (midway between early and late) and
+its distance from the mean, as the constraints' helper ranks them. The
+mean is 364.2386 ps in 1.1 and 364.2428 ps in 1.2 (8,109 registers in
+both). The registers nearest it lie within 0.0002 ps of it and of each
+other:
+
+=====  ============================================================  ================
+Rank   1.1                                                           distance, ps
+=====  ============================================================  ================
+1      ``u_task_output.half[0][8]``                                  0.00021
+2      ``u_softmax.g_task[1].u_task.reciprocal[10]``                 0.00059
+3      ``g_group[4].u_group.g_lane[2].u_lane.accumulator[11]``       0.00065
+=====  ============================================================  ================
+
+=====  ============================================================  ================
+Rank   1.2                                                           distance, ps
+=====  ============================================================  ================
+1      ``g_group[1].u_group.g_lane[1].u_lane.accumulator[12]``       0.00008
+2      ``g_group[4].u_group.g_lane[2].u_lane.feature[2]``            0.00015
+3      ``u_softmax.g_task[3].u_task.maximum[4]``                     0.00019
+=====  ============================================================  ================
+
+The choice is made on the midpoint, but setup counts from the late arrival,
+and the late arrivals of such registers differ by a few ps (388.9 ps for
+1.1's and 391.1 ps for 1.2's at SS). For ``axi_clk`` both layouts take
+``u_axi.s_axi_rdata[25]``. Keeping 1.1's choice would need every clock
+arrival within about 0.0001 ps of 1.1's, that is clock nets whose extracted
+capacitance does not change at all. Comparing the two sign-off SPEF files,
+124 clock nets gain 0.01 to 0.04 fF, most of them through coupling to a tie
+net that runs one or more tracks away or on the layer above or below; the
+extraction looks up to ten tracks aside and five layers up and down, and
+with one register for every 3.8 um2 of the core no cluster site lies that
+far from every clock wire. The item is listed as pending with a ``tool:``
+reason, since the sign-off's helper moves a budget by 2.2 ps on a 0.004 ps
+shift of the mean.
+
+Stand-in: the path reports now name the register each budget counts from
+(``REFERENCE`` lines), and ``flow/lib/paths.tcl`` can take another report's
+registers, through a copy of the constraints that names them, kept beside
+the report. ``make spare-check-paths`` times 1.2 with 1.1's registers and
+holds it to 1.1 with ``--same-reference``; ``make spare-check-slack`` keeps
+the comparison at each layout's own registers, which fails:
+
+=========================  =============  ======  ======  ===========
+Interface (func)           check          1.1     1.2     1.2, 1.1's
+                                                          registers
+=========================  =============  ======  ======  ===========
+``sample_in_data_valid``   setup SS       9.9     7.7     9.9
+``sample_in_ready``        setup SS       141.1   143.2   141.0
+``task_out``               setup SS       262.5   264.6   262.4
+``task_out_ready``         setup SS       210.5   208.3   210.5
+``axi_in``                 setup SS       519.4   518.9   518.9
+``clk_to_axi_clk``         setup SS       234.1   232.0   234.1
+``clk_to_axi_clk``         hold FF        14.9    14.7    14.9
+worst path                 setup SS       9.9114  7.7180  9.9106
+=========================  =============  ======  ======  ===========
+
+With 1.1's registers one comparison of 58 still fails: the worst setup path
+of shift mode, from ``s_axi_aresetn`` into ``u_axi.s_axi_rdata[13]``, is
+0.5347 ps slower (+4576.8623 against +4577.3970 ps), and ``axi_in`` setup
+reads 0.5 ps less in both modes. On that path the nets ``net3401`` (the
+input buffer's output) and ``_017524_`` gain 0.040 and 0.062 fF, all of it
+coupling to the tie net of cluster ``spare_c20`` in a ``u_axi`` tile. It is
+listed as a miss; moving that cluster's tie wire was not tried.
+
+The hand-off views
+------------------
+
+The first ``make spare-handoff-check`` stopped at the scan chain file,
+whose writer failed the 65 spare flops as flops on no chain. It now leaves
+them off as the scan shift simulation does. The abstract then failed the
+pin comparison with 1.0 on order alone: the 1.2 database, read from DEF,
+holds ``VDD`` and ``VSS`` first, and the tool's abstract follows that order.
+The project's writer now puts the supply pins after the signal pins in
+every release; the 1.0 and 1.1 abstracts came out byte-identical. The
+comparison of the timing views with 1.1's then ran: clock insertion delays
+equal to 0.01 ps, and 760 of 259,205 table values more than 0.5 ps apart,
+all on the arcs of ``s_axi_aresetn`` (+0.56 ps, the path above, on the
+flow's parasitics) and the ``axi_clk`` minimum period (+1.39 ps, 649.63
+against 648.24 ps). The worst ``axi_clk`` register-to-register path and the
+worst path out of ``axi_clk`` registers moved by 0.03 ps only, so the path
+behind the minimum-period figure was not found. This is listed as a miss.
+
 Result
 ------
 
