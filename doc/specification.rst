@@ -563,7 +563,7 @@ counters. When it drops clusters the plan keeps at least 24, 24, 6 and 6
 of them, for a margin.
 
 The 1.2 layout has these figures (``make spare-check-spares`` and the
-reports of the layout stage, run signoff-spare-NN):
+reports of the layout stage, release run signoff-spare-03):
 
 ====================================  ==========================================
 Figure                                Value

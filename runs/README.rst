@@ -323,3 +323,19 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8172.5
+   * - signoff-grade-04, speed grade 1125 alone first in a clean clone, release bars (release_1.2)
+     - sign-off PASS
+     - 11.5
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8145.5
+   * - signoff-spare-03, release 1.2 from the same clone, release bars (release_1.2)
+     - sign-off PASS
+     - 7.7
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8172.5
