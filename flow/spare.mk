@@ -17,6 +17,10 @@ SPARE_SIGNOFF_RUNS := $(SPARE_DIR)/signoff_runs
 SPARE_CHECKS       := $(SPARE_DIR)/checks
 SPARE_HANDOFF      := $(SPARE_DIR)/handoff
 SPARE_ACCESS_TOOL  ?= $(HANDOFF_TIMER)
+# Signal nets whose neighbouring tracks near the clusters are kept from spare pins and tie
+# wires, as those of the clock wires are. The input path from s_axi_aresetn read 0.53 ps
+# slower than in 1.1 with cluster c20's tie wire on the track between these two nets.
+SPARE_GUARD_NETS   := net3401 _017524_
 
 spare_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(SPARE_RESULTS) FLOW_NETLIST=$(ECO_NETLIST) \
   FLOW_SDC=$(FLOW_SDC) FLOW_MODE_SDC="$(FLOW_MODE_SDC)" FLOW_THREADS=$(SPARE_THREADS) FLOW_HOOK_DIR=$(FLOW_HOOK_DIR) \
@@ -29,14 +33,14 @@ spare_common = $(eco_common) $(FLOW_DIR)/spare/common.tcl $(FLOW_DIR)/spare/sett
 # The clusters' sites, with a margin over the sizing case's counts near the error counters
 spare_plan_args = --tech-lef $(flow_platform)/lef/asap7_tech_1x_201209.lef --lef-dir $(flow_platform)/lef \
   --mix $(SPARE_MIX) --sizing-need OR4x1_ASAP7_75t_R 24 --sizing-need AND4x1_ASAP7_75t_R 24 \
-  --sizing-need OR2x2_ASAP7_75t_R 6 --sizing-need AND2x2_ASAP7_75t_R 6
+  --sizing-need OR2x2_ASAP7_75t_R 6 --sizing-need AND2x2_ASAP7_75t_R 6 $(addprefix --guard-net ,$(SPARE_GUARD_NETS))
 
 # STEP INPUTS
 spare_inputs_plan = $(SPARE_START).def $(FLOW_DIR)/spare_plan.py $(SPARE_MIX) $(FLOW_DIR)/spare.mk
 spare_inputs_0_baseline = $(SPARE_START).odb $(SPARE_START).spef $(eco_common) $(FLOW_MODE_SDC) $(FLOW_DIR)/eco/baseline.tcl
 spare_inputs_1_place = $(SPARE_START).odb $(SPARE_RESULTS)/plan/spares.tsv $(spare_common) $(FLOW_DIR)/spare/place.tcl
 spare_inputs_2_route = $(SPARE_RESULTS)/spare_1_place.odb $(spare_common) $(FLOW_DIR)/spare/route.tcl \
-  $(FLOW_DIR)/spare_splice.py $(FLOW_DIR)/spare_keepout.py
+  $(FLOW_DIR)/spare_splice.py $(FLOW_DIR)/spare_keepout.py $(FLOW_DIR)/spare.mk
 spare_inputs_final = $(SPARE_RESULTS)/spare_2_route.def $(SPARE_RESULTS)/eco_0_baseline.slack $(spare_common) \
   $(FLOW_MODE_SDC) $(FLOW_DIR)/spare/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
 spare_inputs_access = $(SPARE_RESULTS)/spare_final.odb $(FLOW_DIR)/spare/access.tcl $(FLOW_DIR)/spare/settings.tcl
@@ -83,7 +87,7 @@ $(SPARE_RESULTS)/spare_2_route.def: $(SPARE_RESULTS)/spare_2_route.stamp $(FLOW_
 	@echo "spare step 2_route"
 	@rm -f $@
 	@$(PYTHON) $(FLOW_DIR)/spare_keepout.py --def $(SPARE_RESULTS)/spare_1_place.def \
-	  --out $(SPARE_RESULTS)/spare_2_route.keepout > $(SPARE_RESULTS)/logs/2_keepout.log 2>&1 \
+	  $(addprefix --guard-net ,$(SPARE_GUARD_NETS)) --out $(SPARE_RESULTS)/spare_2_route.keepout > $(SPARE_RESULTS)/logs/2_keepout.log 2>&1 \
 	  || (cat $(SPARE_RESULTS)/logs/2_keepout.log; exit 1)
 	@$(spare_env) $(PNR) $(FLOW_DIR)/spare/route.tcl > $(SPARE_RESULTS)/logs/2_route.log 2>&1 \
 	  || (tail -n 30 $(SPARE_RESULTS)/logs/2_route.log; echo "spare step 2_route failed"; exit 1)

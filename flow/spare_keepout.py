@@ -26,9 +26,12 @@ def subtract(interval, taken):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Keep-outs on the free tracks beside the clock wires near each spare cluster")
+    parser = argparse.ArgumentParser(description="Keep-outs on the free tracks beside the clock wires, and the wires of the "
+                                     "nets named by --guard-net, near each spare cluster")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--guard-net", action="append", default=[], metavar="NET",
+                        help="a signal net whose wires near the clusters are guarded as clock wires are")
     parser.add_argument("--margin", type=float, default=3.0, help="um around each cluster")
     parser.add_argument("--min-length", type=int, default=1, help="nm; shorter free pieces are left open")
     args = parser.parse_args()
@@ -55,11 +58,17 @@ def main():
     # Track -> intervals along it, for M2 (horizontal, keyed by y) and M3 (vertical, keyed by x)
     wires = {"M2": defaultdict(list), "M3": defaultdict(list)}
     clocks = {"M2": defaultdict(list), "M3": defaultdict(list)}
+    named = {"M2": defaultdict(list), "M3": defaultdict(list)}
+    found = set()
     for statement in sections(text, "NETS"):
         if statement.split()[1].startswith("spare_"):
             continue
+        name = statement.split()[1]
         guarded = clocks if "+ USE CLOCK" in statement else None
-        for layer, x, y, x2, y2 in re.findall(r"(?:ROUTED|NEW) (M[23]) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
+        if name in args.guard_net:
+            guarded = named
+            found.add(name)
+        for layer, x, y, x2, y2 in re.findall(r"(?:ROUTED|NEW) (M[23]) (?:TAPER )?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", statement):
             x, y = int(x), int(y)
             x2 = x if x2 == "*" else int(x2)
             y2 = y if y2 == "*" else int(y2)
@@ -72,33 +81,42 @@ def main():
             wires[piece[0]][piece[1]].append(piece[2])
             if guarded is not None:
                 guarded[piece[0]][piece[1]].append(piece[2])
-        for layer, x, y, via in re.findall(r"(?:ROUTED|NEW) (M\d) \( (-?\d+) (-?\d+) \) (VIA\w+)", statement):
+        for layer, x, y, via in re.findall(r"(?:ROUTED|NEW) (M\d) (?:TAPER )?\( (-?\d+) (-?\d+) \) (VIA\w+)", statement):
             x, y = int(x), int(y)
             for metal in ("M2", "M3"):
                 if metal in via_layers(via):
                     key, along = (y, x) if metal == "M2" else (x, y)
                     wires[metal][key].append((along - 30, along + 30))
 
+    if set(args.guard_net) - found:
+        sys.exit(f"FAIL: no guarded net {' '.join(sorted(set(args.guard_net) - found))} in {args.def_file}")
+
     # KEEP-OUTS
+    # Clock wires first, then the named nets, each keep-out once
     lines = ["# layer\tx0\ty0\tx1\ty1 (nm)"]
-    count = 0
-    for layer, tracks in wires.items():
-        for track, intervals in clocks[layer].items():
-            for low, high in intervals:
-                for side in (track - TRACK, track + TRACK):
-                    taken = [(a - END_GAP, b + END_GAP) for a, b in tracks.get(side, ())]
-                    for start, end in subtract((low, high), taken):
-                        if end - start < args.min_length:
-                            continue
-                        if layer == "M2":
-                            rect = (start, side - HALF_WIDTH, end, side + HALF_WIDTH)
-                        else:
-                            rect = (side - HALF_WIDTH, start, side + HALF_WIDTH, end)
-                        if near(*rect):
-                            lines.append(f"{layer}\t" + "\t".join(str(v) for v in rect))
-                            count += 1
+    counts = []
+    for guarded in (clocks, named):
+        count = 0
+        for layer, tracks in wires.items():
+            for track, intervals in guarded[layer].items():
+                for low, high in intervals:
+                    for side in (track - TRACK, track + TRACK):
+                        taken = [(a - END_GAP, b + END_GAP) for a, b in tracks.get(side, ())]
+                        for start, end in subtract((low, high), taken):
+                            if end - start < args.min_length:
+                                continue
+                            if layer == "M2":
+                                rect = (start, side - HALF_WIDTH, end, side + HALF_WIDTH)
+                            else:
+                                rect = (side - HALF_WIDTH, start, side + HALF_WIDTH, end)
+                            line = f"{layer}\t" + "\t".join(str(v) for v in rect)
+                            if near(*rect) and (guarded is clocks or line not in lines):
+                                lines.append(line)
+                                count += 1
+        counts.append(count)
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"{count} keep-outs beside the clock wires near {len(boxes)} clusters")
+    print(f"{counts[0]} keep-outs beside the clock wires and {counts[1]} beside the wires of "
+          f"{len(args.guard_net)} named nets near {len(boxes)} clusters")
 
 
 def via_layers(name):

@@ -89,8 +89,9 @@ def transform(rect, orient, width, height):
 
 # DEF
 class Layout:
-    def __init__(self, path, tech_lef):
+    def __init__(self, path, tech_lef, guard_nets=()):
         text = Path(path).read_text()
+        self.guard_nets = set(guard_nets)
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         self.rows = []
         for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
@@ -146,12 +147,15 @@ class Layout:
     def net_layers(self, text):
         widths = {"M1": 18, "M2": 18, "M3": 18}
         for statement in sections(text, "NETS"):
-            # A clock wire counts a track wider on each side, so that no spare pin or tie wire
-            # needs the tracks beside it
-            grow = CLOCK_GROWTH if "+ USE CLOCK" in statement else 0
+            # A clock wire, or one of a guarded net, counts a track wider on each side, so that
+            # no spare pin or tie wire needs the tracks beside it
+            name = statement.split()[1]
+            guarded = "+ USE CLOCK" in statement or name in self.guard_nets
+            grow = CLOCK_GROWTH if guarded else 0
+            self.guard_nets.discard(name)
             first = {layer: len(shapes) for layer, shapes in self.shapes.items()}
             for part in re.split(r"\s(?=NEW |\+ ROUTED |\+ FIXED )", statement):
-                match = re.search(r"(?:NEW|ROUTED|FIXED) (M\d) \( (-?\d+) (-?\d+)(?: (\d+))? \)( \( (\S+) (\S+)(?: (\d+))? \))?(?: (\w+))?", part)
+                match = re.search(r"(?:NEW|ROUTED|FIXED) (M\d)(?: TAPER)? \( (-?\d+) (-?\d+)(?: (\d+))? \)( \( (\S+) (\S+)(?: (\d+))? \))?(?: (\w+))?", part)
                 if not match:
                     continue
                 layer, x, y, ext0, segment, x2, y2, ext1, via = match.groups()
@@ -409,7 +413,9 @@ def place_cell(rows, master, masters, cx, cy, radius, indexes, settings, box=Non
 class Planner:
     def __init__(self, args):
         self.args = args
-        self.layout = Layout(args.def_file, args.tech_lef)
+        self.layout = Layout(args.def_file, args.tech_lef, args.guard_net)
+        if self.layout.guard_nets:
+            raise PlanError(f"no guarded net {' '.join(sorted(self.layout.guard_nets))} in {args.def_file}")
         units = self.layout.units
         self.units = units
         lefs = [p for folder in args.lef_dir for p in sorted(Path(folder).glob("*.lef")) if p != Path(args.tech_lef)]
@@ -585,6 +591,8 @@ def main():
     parser.add_argument("--mix", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--guard-net", action="append", default=[], metavar="NET",
+                        help="a signal net whose wires count a track wider, as clock wires do")
     parser.add_argument("--grid-pitch", type=float, default=20.0)
     parser.add_argument("--dense-pitch", type=float, default=10.0)
     parser.add_argument("--radius", type=float, nargs="+", default=[3.0, 4.5, 6.0])

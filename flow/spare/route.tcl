@@ -43,7 +43,8 @@ puts "Held $held nets as special wiring, routing [llength $tie_nets] tie nets"
 # TIE SPACING
 # A tie wire on the track next to a 1.1 clock wire adds to its load and moves the insertion
 # delays of 1.1. The router keeps the spacing rule only between the nets that it routes, so
-# the free tracks beside the held clock wires near the clusters are blocked as well.
+# the free tracks beside the held clock wires near the clusters are blocked as well, and
+# those beside the signal nets that the make file names.
 create_ndr -name spare_tie -spacing $spare_tie_spacing
 foreach net $tie_nets {
   assign_ndr -ndr spare_tie -net [$net getName]
@@ -97,7 +98,7 @@ foreach net $tie_nets {
 write_def $results/spare_2_route.scratch.def
 
 set lines [list "Spare route: [llength $tie_nets] tie nets routed on $spare_route_bottom to $spare_route_top, $held nets held" \
-  "Keep-outs beside held clock wires: $keepouts" \
+  "Keep-outs beside held clock wires and named nets: $keepouts" \
   "Held wires against a keep-out, this session only: $artifacts" \
   "Router violations: $drc_count" "Tie nets without wire: [llength $bare]"]
 lappend lines {*}[list_lines "Tie nets without wire" $bare]
