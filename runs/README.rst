@@ -339,3 +339,51 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8172.5
+   * - signoff-eco-05, release 1.1 from the same clone, release bars (release_1.2)
+     - sign-off PASS
+     - 9.9
+     - 0.0
+     - 8.2
+     - -
+     - 0
+     - 8048.0
+   * - signoff-08, release 1.0 from the same clone, release bars (release_1.2)
+     - sign-off PASS
+     - 11.6
+     - 0.0
+     - 9.7
+     - 0
+     - 0
+     - 7937.9
+   * - signoff-spare-04, spare-07 again under the updated sign-off command (spare_layout)
+     - sign-off PASS
+     - 7.7
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8172.5
+   * - spare-08 to spare-11, tie wires kept off signal wires, each failed (spare_layout)
+     - tie route
+     - -
+     - -
+     - -
+     - 0 to 33
+     - 3 to 622
+     - 8172.5
+   * - spare-12, spare pins and tie wires kept off the two s_axi_aresetn nets (spare_layout)
+     - GDS
+     - 6.9
+     - 0.0
+     - 9.2
+     - 0
+     - 0
+     - 8172.5
+   * - signoff-spare-05, release 1.2 of spare-12 from a clean clone, release bars (release_1.2)
+     - sign-off PASS
+     - 7.7
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8172.5

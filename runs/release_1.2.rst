@@ -1,6 +1,88 @@
 Release 1.2 release run
 =======================
 
+Release run of commit ``6ae6e40``
+---------------------------------
+
+Commit ``6ae6e40`` keeps the spare pins and tie wires of cluster
+``spare_c20`` off the tracks beside the two nets of the ``s_axi_aresetn``
+input path (``runs/spare_layout.rst``, spare-12). It changes the files of the
+spare stage only (``flow/spare.mk``, ``flow/spare/route.tcl``,
+``flow/spare_keepout.py``, ``flow/spare_plan.py``), so the 1.0, 1.1 and grade
+layouts and their sign-offs are those of the earlier run below; they were
+not run again on this commit. Run signoff-spare-05 built and signed off 1.2
+in one clone of ``6ae6e40``, beside the locked files, with an empty
+``build/`` and an empty ``HOME``, ``make spare-signoff`` first with nothing
+built before it. Sign-off ran with 8 jobs (``SPARE_SIGNOFF_JOBS=8``).
+
+#. signoff-spare-05: ``make -k spare-signoff SIGNOFF_OPTIONS=--release``
+   synthesized and laid out 1.0, built the patched 1.1 copy, the 1.1 ECO
+   layout and the spare stage, ran the sign-off of ``mmoe_tower_spare`` and
+   then ``make spare-checks``. 85 min 42 s, exit 0::
+
+      SIGNOFF PASS mmoe_tower_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   Lock, frozen (20 of 20), goals (8 of 8: 1,145 cells added, 0 removed,
+   resized or moved, 65 nets routed again) and record (16 of 16) passed
+   among them. Figures: setup +7.718 ps at SS (the listed ``tool:`` item:
+   the ``clk`` port budgets count from
+   ``g_group[1].u_group.g_lane[1].u_lane.accumulator[12]``, as in
+   signoff-spare-03), hold +8.169 ps at FF, 59.269 mW at TT, cell area
+   8,172.5 um2. The 1.0 and 1.1 final DEFs are byte-identical to those of
+   the working build, and the 1.2 final DEF to that of spare-12.
+
+   The own checks, each run and passed: scan shift simulation (16 chains,
+   8,270 flops) with its self-tests and the spare flop on a live clock
+   refused, four-state reset check, target check and its self-test, SLVT
+   11.1%, the spare check (``SPARE CHECK PASS``, coverage 24.9 and 14.9 um,
+   reach 25, 25, 13 and 13) and its 17 broken copies, the paper plan and its
+   7 cases. The path comparison with 1.1's reference registers passed its
+   self-test (7 broken copies) and all 58 comparisons; the
+   ``s_axi_aresetn`` path, 0.53 ps slower in signoff-spare-03, is now
+   0.025 ps slower::
+
+      worst path            shift  setup SS        4577.3970  4577.3721     -0.0249  pass
+      58 comparisons, 0 failed
+      SLACK COMPARISON PASS
+
+#. ``make -k spare-handoff-check spare-check-slack spare-picture`` then
+   wrote and checked the 1.2 hand-off set. Every check of the set passed: the 678 LEF pins equal
+   those of 1.0 in name, order, layer and shape, router access at every
+   signal pin in four orientations, ports in netlist, LEF and views, the
+   GDS against the LEF, the four plain SDC files within 0.01 ps of the
+   constraints, the scan chain file (16 chains, 8,270 flops) equal to
+   1.1's, and the spare table (1,145 cells). The comparison of the views
+   with 1.1's passed its self-test (3 broken copies) and failed, the listed
+   miss::
+
+      2676 arcs compared in both views, with 7888 tables and 259205 values
+      Largest table difference +1.325 ps at SS arc axi_clk: minimum_period from axi_clk fall_constraint scalar value (649.561 ps against 648.236 ps)
+      VIEW COMPARISON FAIL
+
+   Of its 630 findings, 492 are values beyond 0.5 ps (the ``axi_clk``
+   minimum period, ``sample_in_data[53]`` setup and hold at SS up to +0.89
+   ps, the clock-to-output of ``s_axi_rdata[20]``, ``[27]`` and ``[29]`` at
+   SS up to +0.54 ps), 126 are load indexes of eight output arcs moved by
+   0.002 to 0.005 fF, and 12 are clock insertion figures of the views
+   report 0.01 to 0.02 ps from 1.1's (this split was read from the
+   comparison's own functions, run again on the two sets). The comparison
+   of slack at each layout's own reference registers passed its self-test
+   (6 broken copies) and failed, the listed ``tool:`` item::
+
+      sample_in_data_valid  func   setup SS              9.9        7.7        -2.2  FAIL: beyond 0.5 ps
+      clk_to_axi_clk        func   hold FF floor        14.9       14.7        -0.2  FAIL: below the reference
+      58 comparisons, 7 failed
+      SLACK COMPARISON FAIL
+
+   The other five are ``sample_in_ready``, ``task_out``, ``task_out_ready``
+   and ``clk_to_axi_clk`` setup at SS, 2.1 to 2.2 ps apart, and the worst
+   path. The picture, drawn from the new layout, is committed as
+   ``doc/images/spare_1.2.png``. 37 min 16 s, exit 2 from the two listed
+   misses.
+
+Earlier release run of commit ``eaeb3b3``
+-----------------------------------------
+
 Runs signoff-grade-04, signoff-spare-03, signoff-eco-05 and signoff-08
 built and signed off all four layouts in one clone of commit ``eaeb3b3``,
 beside the locked files, with an empty ``build/`` and an empty ``HOME``.

@@ -1,7 +1,7 @@
 Release 1.2: spare stage on the 1.1 layout
 ==========================================
 
-Runs spare-01 to spare-07 built the spare stage on the final 1.1 database
+Runs spare-01 to spare-12 built the spare stage on the final 1.1 database
 (``make spare-flow``). The plan reads the 1.1 final DEF, and each later step
 saves its own database. From the plan to the access report a run takes about
 3 minutes on 8 threads, 1 min 45 s of it in the pin access session. Slack is
@@ -175,6 +175,14 @@ far from every clock wire. The item is listed as pending with a ``tool:``
 reason, since the sign-off's helper moves a budget by 2.2 ps on a 0.004 ps
 shift of the mean.
 
+signoff-spare-04: the whole sign-off of spare-07 ran again under the
+release bars once the machine's sign-off command had been updated (version
+1.6d), to try the ``tool:`` item again. It passed as before (``SIGNOFF PASS
+mmoe_tower_spare: 30 passed``) with the same figures, setup +7.718 ps at SS
+and hold +8.169 ps at FF, and its constraints took the same register,
+``g_group[1].u_group.g_lane[1].u_lane.accumulator[12]``, as the reference
+of the ``clk`` port budgets. The item stays open.
+
 Stand-in: the path reports now name the register each budget counts from
 (``REFERENCE`` lines), and ``flow/lib/paths.tcl`` can take another report's
 registers, through a copy of the constraints that names them, kept beside
@@ -222,22 +230,72 @@ against 648.24 ps). The worst ``axi_clk`` register-to-register path and the
 worst path out of ``axi_clk`` registers moved by 0.03 ps only, so the path
 behind the minimum-period figure was not found. This is listed as a miss.
 
+spare-08 to spare-12: the tie wire of cluster c20
+-------------------------------------------------
+
+In spare-07 the tie net of cluster ``spare_c20`` ran on M2 at y = 156.411
+um from x = 96.957 to 97.929 um, on the track between ``net3401`` (y =
+156.375 um) and ``_017524_`` (y = 156.447 um), both on the input path from
+``s_axi_aresetn``. Three of the cluster's pins lay under that stretch, and
+the two nets took their other tracks. Runs spare-08 to spare-12 tried to
+keep it off, each from the placed database of spare-07 in a scratch build
+(tie route step alone unless noted):
+
+spare-08
+   Keep-outs on the free tracks beside every held M2 and M3 wire within
+   3 um of a cluster (114,140 keep-outs). The global route ended with 33
+   gcells over, each where the keep-outs left no track (capacity 0). With
+   keep-outs over the clusters' own extent only (28,009), 27 gcell edges
+   were still over.
+spare-09
+   The same keep-outs beside signal wires created after the global route,
+   for the detailed router alone (20,130): 622 violations after 64
+   iterations (shorts, end-of-line and corner spacing at the cluster pins),
+   13 min.
+spare-10
+   Keep-outs only over the 287 um of tie wire that ran beside a held wire
+   in spare-07 (2,403 pieces), with the clock keep-outs: overflow on 11
+   gcell edges and 128 violations.
+spare-11
+   Keep-outs beside the wires of ``net3401`` and ``_017524_`` only, as
+   beside clock wires (36 more): 3 shorts between the tie net and those two
+   nets, at the pins whose only free track was the one between them.
+spare-12
+   The plan also counts the wires of those two nets a track wider, as it
+   counts clock wires, so that no spare pin needs a track beside them
+   (``SPARE_GUARD_NETS`` in ``flow/spare.mk``), and the keep-outs guard
+   them. Eight of c20's 17 cells take other sites in the same cluster. The
+   whole stage ran clean (no overflow, no violation, every spare pin with
+   an access point), and against spare-07 only ``spare_c20_tie`` and those
+   eight cells differ; no 1.1 net does. On the flow's extraction
+   ``net3401`` has 3.0403 fF (1.1: 3.0435, spare-07: 3.0770) and
+   ``_017524_`` 1.7518 fF (1.1: 1.7491, spare-07: 1.8398).
+
+The plan and the keep-out script had skipped wire segments written with
+``TAPER`` (594 lines of the 1.1 DEF, on the clock root nets with their
+non-default rule), so those clock wires were neither widened in the plan
+nor guarded. Both now read them. Alone, that changed neither the plan nor
+the route of spare-07; with it, spare-12 holds 11,689 keep-outs beside
+clock wires against 11,619.
+
 Result
 ------
 
-The final step timed both modes on the flow's parasitics against 1.1's final
-database, in ps::
+The final step of spare-12 timed both modes on the flow's parasitics
+against 1.1's final database, in ps::
 
    mode   corner      setup      setup       hold       hold
                      before      after     before      after
-   func   ss           6.85       6.85      24.90      24.91
+   func   ss           6.85       6.85      24.90      24.90
    func   ff         146.34     146.34       9.21       9.21
-   shift  ss        4573.97    4573.72      24.90      24.91
-   shift  ff        4776.35    4776.25       9.21       9.21
+   shift  ss        4573.97    4573.97      24.90      24.90
+   shift  ff        4776.35    4776.35       9.21       9.21
 
-The global route of the tie nets ended without overflow, and its tightest
-place (75.6, 6.5) to (77.8, 8.6) um used 23% of what detailed routing can
-fill. The sign-off figures are in ``release_1.2.rst``.
+In spare-07 the shift-mode setup at SS had read 4573.72 ps after, on the
+``s_axi_aresetn`` path. The global route of the tie nets ended without
+overflow, and its tightest place (74.5, 3.2) to (76.7, 5.4) um used 45% of
+what detailed routing can fill. The router's wiring check found 11 faults,
+all rings on tie nets. The sign-off figures are in ``release_1.2.rst``.
 
 Not done by the stage: hold repair and TT timing, which need none as no
 functional net changes, and a check that the rings on tie nets are the only
