@@ -361,16 +361,15 @@ For the chip, 1.2 takes the slot of release 1.1 as it is:
   1.0, in name, order, layer and shape (``make spare-lef-pins``).
 * The clock skew rule of release 1.1 holds unchanged. The clock arrivals
   at the registers are 1.1's to 0.01 ps, and the views' insertion delays
-  equal 1.1's to 0.01 ps. Timed with the registers that 1.1's port budgets
-  count from, the port and crossing slack of 1.2 is within 0.5 ps of 1.1's
-  but for the ``s_axi_aresetn`` input, 0.53 ps slower with over 500 ps to
-  spare (``make spare-check-paths``). The constraints themselves take
+  are 1.1's to 0.02 ps. Timed with the registers that 1.1's port budgets
+  count from, the port and crossing slack of 1.2 is within 0.3 ps of 1.1's
+  (``make spare-check-paths``). The constraints themselves take
   another register for the ``clk`` budgets in 1.2, 2.2 ps later at its late
   edge, so the sign-off of 1.2 reads the sample-in setup as +7.7 ps against
   1.1's +9.9 ps; the README lists this as open. The timing views differ
-  from 1.1's by up to 1.39 ps on the AXI4-Lite side (the ``axi_clk``
-  minimum period and the arcs of ``s_axi_aresetn``), which a chip timed
-  with 1.1's views would not see.
+  from 1.1's by up to 1.33 ps (the ``axi_clk`` minimum period), 0.89 ps
+  on ``sample_in_data[53]`` and 0.54 ps on three ``s_axi_rdata`` outputs,
+  which a chip timed with 1.1's views would not see.
 * The scan chains are those of 1.1, and the scan chain file of the 1.2 set
   equals that of 1.1, so the test patterns of 1.1 apply. The spare flops
   are on no chain.

@@ -73,13 +73,16 @@ Known misses
   at FF reads 0.2 ps under 1.1's. Timed with 1.1's registers, every one of
   these is within 0.5 ps of 1.1's. The chip sees 1.1's clock arrivals to
   within 0.01 ps.
-* The AXI4-Lite reset input. The path from ``s_axi_aresetn`` is 0.53 ps
-  slower at SS than in 1.1, from coupling to the tie net of one cluster
-  in ``u_axi``. Its slack is over 500 ps.
-* The timing views. 760 of their 259,205 table values differ from 1.1's by
-  more than 0.5 ps: the arcs of ``s_axi_aresetn`` by up to 0.56 ps and the
-  ``axi_clk`` minimum period by 1.39 ps (649.6 against 648.2 ps, for a
-  1,882 ps period). The clock insertion delays are 1.1's to 0.01 ps.
+* The timing views. 492 of their 259,205 table values differ from 1.1's
+  by more than 0.5 ps: the ``axi_clk`` minimum period by 1.33 ps (649.6
+  against 648.2 ps, for a 1,882 ps period), ``sample_in_data[53]`` setup
+  and hold at SS by up to 0.89 ps, and the clock-to-output of three
+  ``s_axi_rdata`` bits at SS by up to 0.54 ps. The load index of eight
+  output arcs moves by up to 0.005 fF. The clock insertion delays are
+  1.1's to 0.02 ps. The views come from the flow's own extraction, in
+  which the tie nets' coupling reaches many of 1.1's nets; port slack on
+  the sign-off's parasitics, with 1.1's reference registers, is within
+  0.3 ps of 1.1's.
 
 Compatibility
 -------------

@@ -563,7 +563,7 @@ counters. When it drops clusters the plan keeps at least 24, 24, 6 and 6
 of them, for a margin.
 
 The 1.2 layout has these figures (``make spare-check-spares`` and the
-reports of the layout stage, release run signoff-spare-03):
+reports of the layout stage, release run signoff-spare-05):
 
 ====================================  ==========================================
 Figure                                Value
@@ -607,7 +607,10 @@ content of its inputs changes.
    allowed, and in detail on M1 to M3. They keep one free track to each
    other, and keep-outs block the free tracks beside the held clock wires
    near the clusters (``flow/spare_keepout.py``), because a tie wire beside a
-   clock wire adds to its load and moves the insertion delays of 1.1. Only
+   clock wire adds to its load and moves the insertion delays of 1.1. The
+   same holds for the two nets of the ``s_axi_aresetn`` input path named in
+   ``flow/spare.mk``, which the plan also keeps the spare pins away from,
+   since a tie wire between them slowed that path by 0.53 ps. Only
    their wiring goes back into the placed layout (``flow/spare_splice.py``).
 #. Final. Database, DEF, netlist and parasitics, and timing against 1.1's
    figures.
