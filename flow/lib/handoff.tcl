@@ -192,8 +192,10 @@ if {$view in $corners} {
   lappend report "Port arcs through a memory: [expr {[llength $ports] ? [lsort -unique $ports] : {none}}]"
 
   # MINIMUM PERIOD
-  lappend report "" "Worst setup path between the registers of each clock, which sets the view's minimum_period," \
-    "and the worst that starts or ends at a memory (ps):"
+  # The timer's least period of a clock counts the paths between its edge-triggered
+  # registers, so the path into a lockup latch, timed with borrowing, is left out here too
+  lappend report "" "Worst setup path between the edge-triggered registers of each clock, which sets the view's" \
+    "minimum_period (the period less its slack), and the worst that starts or ends at a memory (ps):"
   lappend report [format "%-8s %-9s %9s  %s" clock paths slack "worst path"]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set registers [all_registers -clock $clock]
@@ -203,7 +205,7 @@ if {$view in $corners} {
         lappend clock_macros $cell
       }
     }
-    set searches [list all [list -from $registers -to [all_registers -data_pins]]]
+    set searches [list all [list -from $registers -to [all_registers -edge_triggered -data_pins]]]
     if {[llength $clock_macros]} {
       lappend searches memory [list -from $clock_macros -to [all_registers -data_pins]] \
                        memory [list -from $registers -to $macro_inputs]
