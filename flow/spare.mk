@@ -21,10 +21,13 @@ SPARE_ACCESS_TOOL  ?= $(HANDOFF_TIMER)
 # wires, as those of the clock wires are. The input path from s_axi_aresetn read 0.53 ps
 # slower than in 1.1 with cluster c20's tie wire on the track between these two nets.
 SPARE_GUARD_NETS   := net3401 _017524_
+# The nets of the paths that the hand-off timing views carry (port paths and the worst
+# register paths of each clock), found in the 1.1 layout and guarded the same way
+SPARE_GUARD_LIST   := $(SPARE_RESULTS)/plan/guard_nets.txt
 
 spare_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(SPARE_RESULTS) FLOW_NETLIST=$(ECO_NETLIST) \
   FLOW_SDC=$(FLOW_SDC) FLOW_MODE_SDC="$(FLOW_MODE_SDC)" FLOW_THREADS=$(SPARE_THREADS) FLOW_HOOK_DIR=$(FLOW_HOOK_DIR) \
-  SPARE_START_DB=$(SPARE_START).odb SPARE_PLAN=$(SPARE_RESULTS)/plan/spares.tsv \
+  SPARE_START_DB=$(SPARE_START).odb SPARE_PLAN=$(SPARE_RESULTS)/plan/spares.tsv SPARE_GUARD_LIST=$(SPARE_GUARD_LIST) \
   ECO_START_DB=$(SPARE_START).odb ECO_START_SPEF=$(SPARE_START).spef
 spare_common = $(eco_common) $(FLOW_DIR)/spare/common.tcl $(FLOW_DIR)/spare/settings.tcl \
   $(if $(FLOW_HOOK_DIR),$(wildcard $(FLOW_HOOK_DIR)/spare/*.tcl))
@@ -33,14 +36,16 @@ spare_common = $(eco_common) $(FLOW_DIR)/spare/common.tcl $(FLOW_DIR)/spare/sett
 # The clusters' sites, with a margin over the sizing case's counts near the error counters
 spare_plan_args = --tech-lef $(flow_platform)/lef/asap7_tech_1x_201209.lef --lef-dir $(flow_platform)/lef \
   --mix $(SPARE_MIX) --sizing-need OR4x1_ASAP7_75t_R 24 --sizing-need AND4x1_ASAP7_75t_R 24 \
-  --sizing-need OR2x2_ASAP7_75t_R 6 --sizing-need AND2x2_ASAP7_75t_R 6 $(addprefix --guard-net ,$(SPARE_GUARD_NETS))
+  --sizing-need OR2x2_ASAP7_75t_R 6 --sizing-need AND2x2_ASAP7_75t_R 6 $(addprefix --guard-net ,$(SPARE_GUARD_NETS)) \
+  --guard-list $(SPARE_GUARD_LIST)
 
 # STEP INPUTS
-spare_inputs_plan = $(SPARE_START).def $(FLOW_DIR)/spare_plan.py $(SPARE_MIX) $(FLOW_DIR)/spare.mk
+spare_inputs_guard = $(SPARE_START).odb $(SPARE_START).spef $(spare_common) $(FLOW_SDC) $(FLOW_DIR)/spare/guard.tcl
+spare_inputs_plan = $(SPARE_START).def $(FLOW_DIR)/spare_plan.py $(SPARE_MIX) $(FLOW_DIR)/spare.mk $(SPARE_GUARD_LIST)
 spare_inputs_0_baseline = $(SPARE_START).odb $(SPARE_START).spef $(eco_common) $(FLOW_MODE_SDC) $(FLOW_DIR)/eco/baseline.tcl
 spare_inputs_1_place = $(SPARE_START).odb $(SPARE_RESULTS)/plan/spares.tsv $(spare_common) $(FLOW_DIR)/spare/place.tcl
 spare_inputs_2_route = $(SPARE_RESULTS)/spare_1_place.odb $(spare_common) $(FLOW_DIR)/spare/route.tcl \
-  $(FLOW_DIR)/spare_splice.py $(FLOW_DIR)/spare_keepout.py $(FLOW_DIR)/spare.mk
+  $(FLOW_DIR)/spare_splice.py $(FLOW_DIR)/spare_keepout.py $(FLOW_DIR)/spare.mk $(SPARE_GUARD_LIST)
 spare_inputs_final = $(SPARE_RESULTS)/spare_2_route.def $(SPARE_RESULTS)/eco_0_baseline.slack $(spare_common) \
   $(FLOW_MODE_SDC) $(FLOW_DIR)/spare/finish.tcl $(FLOW_DIR)/lib/clocks.tcl
 spare_inputs_access = $(SPARE_RESULTS)/spare_final.odb $(FLOW_DIR)/spare/access.tcl $(FLOW_DIR)/spare/settings.tcl
@@ -51,14 +56,23 @@ $(SPARE_RESULTS)/spare_%.stamp: eco-force
 	@sha256sum $(spare_inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(SPARE_RESULTS)/spare_plan.stamp $(SPARE_RESULTS)/spare_0_baseline.stamp $(SPARE_RESULTS)/spare_1_place.stamp: \
+$(SPARE_RESULTS)/spare_guard.stamp $(SPARE_RESULTS)/spare_plan.stamp $(SPARE_RESULTS)/spare_0_baseline.stamp \
+  $(SPARE_RESULTS)/spare_1_place.stamp: \
   $(ECO_FLOW_RESULTS)/FLOW_READY
+$(SPARE_RESULTS)/spare_plan.stamp $(SPARE_RESULTS)/spare_2_route.stamp: $(SPARE_GUARD_LIST)
 $(SPARE_RESULTS)/spare_1_place.stamp: $(SPARE_RESULTS)/plan/spares.tsv
 $(SPARE_RESULTS)/spare_2_route.stamp: $(SPARE_RESULTS)/spare_1_place.odb
 $(SPARE_RESULTS)/spare_final.stamp: $(SPARE_RESULTS)/spare_2_route.def $(SPARE_RESULTS)/eco_0_baseline.slack
 $(SPARE_RESULTS)/spare_access.stamp: $(SPARE_RESULTS)/spare_final.odb
 
 # STEPS
+$(SPARE_GUARD_LIST): $(SPARE_RESULTS)/spare_guard.stamp
+	@mkdir -p $(@D) $(SPARE_RESULTS)/logs
+	@echo "spare step guard"
+	@$(spare_env) $(PNR) $(FLOW_DIR)/spare/guard.tcl > $(SPARE_RESULTS)/logs/guard.log 2>&1 \
+	  || (tail -n 30 $(SPARE_RESULTS)/logs/guard.log; rm -f $@; echo "spare step guard failed"; exit 1)
+	@grep "^Guarded nets" $(SPARE_RESULTS)/logs/guard.log
+
 $(SPARE_RESULTS)/plan/spares.tsv: $(SPARE_RESULTS)/spare_plan.stamp
 	@mkdir -p $(@D) $(SPARE_RESULTS)/logs
 	@echo "spare step plan"
@@ -87,7 +101,7 @@ $(SPARE_RESULTS)/spare_2_route.def: $(SPARE_RESULTS)/spare_2_route.stamp $(FLOW_
 	@echo "spare step 2_route"
 	@rm -f $@
 	@$(PYTHON) $(FLOW_DIR)/spare_keepout.py --def $(SPARE_RESULTS)/spare_1_place.def \
-	  $(addprefix --guard-net ,$(SPARE_GUARD_NETS)) --out $(SPARE_RESULTS)/spare_2_route.keepout > $(SPARE_RESULTS)/logs/2_keepout.log 2>&1 \
+	  $(addprefix --guard-net ,$(SPARE_GUARD_NETS)) --guard-list $(SPARE_GUARD_LIST) --out $(SPARE_RESULTS)/spare_2_route.keepout > $(SPARE_RESULTS)/logs/2_keepout.log 2>&1 \
 	  || (cat $(SPARE_RESULTS)/logs/2_keepout.log; exit 1)
 	@$(spare_env) $(PNR) $(FLOW_DIR)/spare/route.tcl > $(SPARE_RESULTS)/logs/2_route.log 2>&1 \
 	  || (tail -n 30 $(SPARE_RESULTS)/logs/2_route.log; echo "spare step 2_route failed"; exit 1)
@@ -224,7 +238,9 @@ $(SPARE_CHECKS)/paths_pinned/%.rpt: $(ECO_CHECKS)/paths/%.rpt spare-results $(SP
 	@mkdir -p $(@D)
 	PATHS_REFERENCE_FROM=$(ECO_CHECKS)/paths/$*.rpt $(spare_paths_run)
 
-$(SPARE_SIGNOFF_DIR)/parasitics/SS.spef $(SPARE_SIGNOFF_DIR)/parasitics/FF.spef &: | $(SPARE_RESULTS)/FLOW_READY
+# Extracted again when the layout changes, since the spare stage can be run again alone
+$(SPARE_SIGNOFF_DIR)/parasitics/SS.spef $(SPARE_SIGNOFF_DIR)/parasitics/FF.spef &: $(SPARE_RESULTS)/spare_final.def \
+    | $(SPARE_RESULTS)/FLOW_READY
 	$(SPARE_SIGNOFF) --only parasitics
 
 # The port budgets of 1.2 count from another register than 1.1's: the constraints take the

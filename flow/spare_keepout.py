@@ -32,9 +32,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--guard-net", action="append", default=[], metavar="NET",
                         help="a signal net whose wires near the clusters are guarded as clock wires are")
+    parser.add_argument("--guard-list", action="append", default=[], metavar="FILE",
+                        help="a file of such nets, one a line, # for a comment")
     parser.add_argument("--margin", type=float, default=3.0, help="um around each cluster")
     parser.add_argument("--min-length", type=int, default=1, help="nm; shorter free pieces are left open")
     args = parser.parse_args()
+    args.guard_net = set(args.guard_net) | read_guard_lists(args.guard_list)
     text = Path(args.def_file).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
@@ -63,7 +66,7 @@ def main():
     for statement in sections(text, "NETS"):
         if statement.split()[1].startswith("spare_"):
             continue
-        name = statement.split()[1]
+        name = statement.split()[1].replace("\\", "")
         guarded = clocks if "+ USE CLOCK" in statement else None
         if name in args.guard_net:
             guarded = named
@@ -94,6 +97,7 @@ def main():
     # KEEP-OUTS
     # Clock wires first, then the named nets, each keep-out once
     lines = ["# layer\tx0\ty0\tx1\ty1 (nm)"]
+    written = set()
     counts = []
     for guarded in (clocks, named):
         count = 0
@@ -110,13 +114,24 @@ def main():
                             else:
                                 rect = (side - HALF_WIDTH, start, side + HALF_WIDTH, end)
                             line = f"{layer}\t" + "\t".join(str(v) for v in rect)
-                            if near(*rect) and (guarded is clocks or line not in lines):
+                            if near(*rect) and (guarded is clocks or line not in written):
                                 lines.append(line)
+                                written.add(line)
                                 count += 1
         counts.append(count)
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"{counts[0]} keep-outs beside the clock wires and {counts[1]} beside the wires of "
           f"{len(args.guard_net)} named nets near {len(boxes)} clusters")
+
+
+def read_guard_lists(paths):
+    names = set()
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                names.add(line)
+    return names
 
 
 def via_layers(name):

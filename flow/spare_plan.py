@@ -149,7 +149,7 @@ class Layout:
         for statement in sections(text, "NETS"):
             # A clock wire, or one of a guarded net, counts a track wider on each side, so that
             # no spare pin or tie wire needs the tracks beside it
-            name = statement.split()[1]
+            name = statement.split()[1].replace("\\", "")
             guarded = "+ USE CLOCK" in statement or name in self.guard_nets
             grow = CLOCK_GROWTH if guarded else 0
             self.guard_nets.discard(name)
@@ -593,6 +593,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--guard-net", action="append", default=[], metavar="NET",
                         help="a signal net whose wires count a track wider, as clock wires do")
+    parser.add_argument("--guard-list", action="append", default=[], metavar="FILE",
+                        help="a file of such nets, one a line, # for a comment")
     parser.add_argument("--grid-pitch", type=float, default=20.0)
     parser.add_argument("--dense-pitch", type=float, default=10.0)
     parser.add_argument("--radius", type=float, nargs="+", default=[3.0, 4.5, 6.0])
@@ -605,6 +607,9 @@ def main():
     parser.add_argument("--m3-span", type=float, default=0.054)
     args = parser.parse_args()
     args.counters = tuple(args.counters)
+    for path in args.guard_list:
+        args.guard_net += [line.strip() for line in Path(path).read_text().splitlines()
+                           if line.strip() and not line.strip().startswith("#")]
     args.sizing_need = [(master, int(count)) for master, count in args.sizing_need or []]
     try:
         planner = Planner(args)

@@ -65,11 +65,11 @@ except = ["spare_*"]
 reason = "release 1.2 adds unconnected spare cells and their tie cells and tie nets, all named spare_*, for metal-only fixes of later releases"
 
 # SPARE CELLS
-# The plan places 65 clusters, 20 of them in u_control tiles: 1,080 spares and 65 tie cells,
-# 1,145 cells in all. The goal allows twice that.
+# The plan places 66 clusters, 20 of them in u_control tiles: 1,096 spares and 66 tie cells,
+# 1,162 cells in all. The goal allows twice that.
 [[goal]]
 figure = "cells_added"
-max = 2290
+max = 2324
 
 [[goal]]
 figure = "cells_removed"
@@ -86,4 +86,4 @@ max = 0
 # Only the tie nets, one a cluster, are wired anew
 [[goal]]
 figure = "nets_rerouted"
-max = 65
+max = 66
