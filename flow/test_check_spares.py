@@ -166,7 +166,8 @@ def cell_beyond_coverage(text, layout):
     near = {layout.cluster(name) for name in layout.spares + sorted(layout.tie_of.values())
             if check_spares.distance(centres[name], centres[cell]) <= layout.args.coverage + 1.0}
     names = {name for name in layout.spares + sorted(layout.tie_of.values()) if layout.cluster(name) in near}
-    return drop_instances(text, names), "coverage", f"{cell} outside the unit tiles is"
+    # The check lists only the first few cells by name, so the failure is matched by its count line
+    return drop_instances(text, names), "coverage", "standard cells beyond the coverage distance"
 
 
 def spare_on_tap(text, layout):
