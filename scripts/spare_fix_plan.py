@@ -1127,7 +1127,7 @@ def render(plan):
         "takes \"not full\" into its enable, so that the counter holds at all ones and nothing else "
         "changes. The flops are scan flops with a QN output only, so the first detect level is an "
         "OR4 of four QN nets, low exactly when the group is all ones, unless an AND4 on existing "
-        "true-bit nets reaches better. We worked the fix out from the 1.1 netlist and placed it on "
+        "true-bit nets reaches better. The fix is worked out from the 1.1 netlist and placed on "
         "the nearest unused spares of the 1.2 layout.")
     lines.append("")
     heading(lines, "Cut points", "-")
