@@ -287,10 +287,10 @@ against the plan, and the plan was changed.
        tie nets. Interface slack stays within 0.5 ps of 1.1's and the
        crossing at or above 1.1's. The global route reports its overflow.
      - frozen layers and goals of the 1.2 sign-off (release run
-       signoff-spare-05: wiring on M4 to M9 and V3 to V8 unchanged, 65 nets
+       signoff-spare-06: wiring on M4 to M9 and V3 to V8 unchanged, 66 nets
        routed again), port and crossing slack against 1.1's with 1.1's
        reference registers (``make spare-check-paths``: all 58 comparisons
-       within 0.5 ps, 0.3 ps at most) and at
+       within 0.5 ps, 0.1 ps at most) and at
        each layout's own registers (``make spare-check-slack``: a listed
        miss, the budgets' register moved), overflow of the route step
        (``make spare-flow``)
@@ -302,9 +302,12 @@ against the plan, and the plan was changed.
      - The whole set is written from the 1.2 database, and its arcs and
        insertion delays are compared with 1.1's.
      - hand-off check on the 1.2 set (``make spare-handoff-check``, release
-       run signoff-spare-05): every check of the set passes, insertion
-       delays are 1.1's to 0.02 ps, and 492 of 259,205 view values differ
-       from 1.1's by more than 0.5 ps (largest 1.33 ps), a listed miss
+       run signoff-spare-06): every check of the set passes but the
+       comparison with 1.1's views, a listed miss: no view value differs
+       by more than 0.5 ps (largest +0.36 ps; 1.33 ps in signoff-spare-05,
+       before the nets of the views' paths were guarded from tie wires),
+       but the load index of 12 output arcs moves by up to 0.012 fF and
+       insertion delays differ by 0.01 to 0.02 ps
    * - P5
      - The flow's don't-use list bars every xp cell, which was 9 of the 16
        planned spare types, the 4-input gates among them. The block has

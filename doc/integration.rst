@@ -360,16 +360,17 @@ For the chip, 1.2 takes the slot of release 1.1 as it is:
 * The outline is the same, and the abstract has the same 678 pins as that of
   1.0, in name, order, layer and shape (``make spare-lef-pins``).
 * The clock skew rule of release 1.1 holds unchanged. The clock arrivals
-  at the registers are 1.1's to 0.01 ps, and the views' insertion delays
-  are 1.1's to 0.02 ps. Timed with the registers that 1.1's port budgets
-  count from, the port and crossing slack of 1.2 is within 0.3 ps of 1.1's
-  (``make spare-check-paths``). The constraints themselves take
-  another register for the ``clk`` budgets in 1.2, 2.2 ps later at its late
-  edge, so the sign-off of 1.2 reads the sample-in setup as +7.7 ps against
-  1.1's +9.9 ps; the README lists this as open. The timing views differ
-  from 1.1's by up to 1.33 ps (the ``axi_clk`` minimum period), 0.89 ps
-  on ``sample_in_data[53]`` and 0.54 ps on three ``s_axi_rdata`` outputs,
-  which a chip timed with 1.1's views would not see.
+  at the registers are 1.1's to 0.08 ps at SS on the sign-off's
+  parasitics, and the views' insertion delays are 1.1's to 0.02 ps. Timed
+  with the registers that 1.1's port budgets count from, the port and
+  crossing slack of 1.2 is within 0.1 ps of 1.1's (``make
+  spare-check-paths``). The constraints themselves take another register
+  for the ``clk`` budgets in 1.2, 1.2 ps later at its late edge, so the
+  sign-off of 1.2 reads the sample-in setup as +8.7 ps against 1.1's
+  +9.9 ps; the README lists this as open. No value of the timing views
+  differs from 1.1's by more than 0.5 ps (largest +0.36 ps, on an
+  ``s_axi_rdata`` output), and the load index of 12 output arcs, the
+  port's own wire load, is up to 0.012 fF larger.
 * The scan chains are those of 1.1, and the scan chain file of the 1.2 set
   equals that of 1.1, so the test patterns of 1.1 apply. The spare flops
   are on no chain.

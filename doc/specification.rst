@@ -563,19 +563,19 @@ counters. When it drops clusters the plan keeps at least 24, 24, 6 and 6
 of them, for a margin.
 
 The 1.2 layout has these figures (``make spare-check-spares`` and the
-reports of the layout stage, release run signoff-spare-05):
+reports of the layout stage, release run signoff-spare-06):
 
 ====================================  ==========================================
 Figure                                Value
 ====================================  ==========================================
-Clusters                              65 (20 in ``u_control`` tiles, 6 in
+Clusters                              66 (20 in ``u_control`` tiles, 6 in
                                       ``u_axi`` tiles)
-Cells                                 1,080 spares and 65 tie cells
-Area                                  124.4 um2, 1.55% of the 8,048 um2 of 1.1's
+Cells                                 1,096 spares and 66 tie cells
+Area                                  126.3 um2, 1.57% of the 8,048 um2 of 1.1's
                                       standard cells
 Worst distance to a spare of a type   24.9 um, and 14.9 um in the unit tiles
 Within 30 um of the error counters    25 OR4x1, 25 AND4x1, 13 OR2x2, 13 AND2x2
-Spare pins with an access point       3,905 of 3,905
+Spare pins with an access point       3,962 of 3,962
 ====================================  ==========================================
 
 Ties and open outputs
@@ -605,13 +605,20 @@ content of its inputs changes.
    from DEF, in which every 1.1 net is held as fixed special wiring. The tie
    nets are routed globally, with a congestion report and no overflow
    allowed, and in detail on M1 to M3. They keep one free track to each
-   other, and keep-outs block the free tracks beside the held clock wires
+   other where the global route can hold that rule (it gave it up for two
+   tie nets of 1.2, ``spare_c5_tie`` and ``spare_c8_tie``), and keep-outs block the free tracks beside the held clock wires
    near the clusters (``flow/spare_keepout.py``), because a tie wire beside a
    clock wire adds to its load and moves the insertion delays of 1.1. The
-   same holds for the two nets of the ``s_axi_aresetn`` input path named in
-   ``flow/spare.mk``, which the plan also keeps the spare pins away from,
-   since a tie wire between them slowed that path by 0.53 ps. Only
-   their wiring goes back into the placed layout (``flow/spare_splice.py``).
+   same holds for the nets whose delay the hand-off timing views carry,
+   which a first step lists from the 1.1 database (``flow/spare/guard.tcl``):
+   every net on a path from an input port to a register or from a register
+   to an output port, and the nets of the 20 worst register paths of each
+   clock, which set the views' minimum period, 3,798 nets in all; and for
+   the two nets of the ``s_axi_aresetn`` input path named in
+   ``flow/spare.mk``. The plan keeps the spare pins away from all of them,
+   since a tie wire on the next track had slowed a view's arc by up to
+   1.3 ps. Only their wiring goes back into the placed layout
+   (``flow/spare_splice.py``).
 #. Final. Database, DEF, netlist and parasitics, and timing against 1.1's
    figures.
 #. Pin access. The router's access points for every spare pin, outputs
@@ -625,8 +632,8 @@ any other wiring fault.
 The sign-off compares the layout with the 1.1 final DEF. Ports, pins, pin
 order, outline, placement, clock tree and logic must be unchanged apart from
 the cells and nets named ``spare_*``, and so must the wiring on M4 to M9 and
-V3 to V8. Its goals allow at most 2,290 cells added (twice the plan's
-1,145), none removed, resized or moved, and at most 65 nets routed again,
+V3 to V8. Its goals allow at most 2,324 cells added (twice the plan's
+1,162), none removed, resized or moved, and at most 66 nets routed again,
 one tie net for each cluster. ``make spare-check-paths`` holds the worst
 and interface slack of 1.2 within 0.5 ps of 1.1's. The setup slack of each
 crossing at SS must stay at 27.8 ps or more, the skew that release 1.1

@@ -387,3 +387,19 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8172.5
+   * - spare-13, the nets of the hand-off views guarded from spare pins and tie wires (spare_layout)
+     - GDS
+     - 6.9
+     - 0.0
+     - 9.2
+     - 0
+     - 0
+     - 8174.3
+   * - signoff-spare-06, release 1.2 of spare-13 from a clean clone, release bars (release_1.2)
+     - sign-off PASS
+     - 8.7
+     - 0.0
+     - 8.2
+     - 0
+     - 0
+     - 8174.3

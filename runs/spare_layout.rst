@@ -1,7 +1,7 @@
 Release 1.2: spare stage on the 1.1 layout
 ==========================================
 
-Runs spare-01 to spare-12 built the spare stage on the final 1.1 database
+Runs spare-01 to spare-13 built the spare stage on the final 1.1 database
 (``make spare-flow``). The plan reads the 1.1 final DEF, and each later step
 saves its own database. From the plan to the access report a run takes about
 3 minutes on 8 threads, 1 min 45 s of it in the pin access session. Slack is
@@ -278,24 +278,112 @@ nor guarded. Both now read them. Alone, that changed neither the plan nor
 the route of spare-07; with it, spare-12 holds 11,689 keep-outs beside
 clock wires against 11,619.
 
+spare-13: the nets of the hand-off views guarded
+------------------------------------------------
+
+The hand-off check of spare-12 (release run signoff-spare-05) failed its
+comparison of the timing views with 1.1's on 492 values beyond 0.5 ps. Each
+was traced on the working build, timing 1.1 and 1.2 at SS on the flow's
+parasitics with the views' constraints, path by path:
+
+* The ``axi_clk`` minimum period (+1.325 ps) is 1,882 ps less the slack of
+  the worst path between edge-triggered ``axi_clk`` registers,
+  ``u_axi.s_axi_bvalid`` to ``u_axi.req_address[7]`` (1,233.76 ps in 1.1,
+  1,232.44 ps in 1.2). On it ``net3736``, driven by an INVx1, had gained
+  0.13 fF from a tie wire. The views report had named the path into the
+  ``axi_clk`` lockup latch (slack 848.49 ps) as the one that sets the
+  minimum period; the timer leaves latch paths out of it, and the report now
+  names the edge-triggered path (``flow/lib/handoff.tcl``).
+* ``sample_in_data[53]`` setup and hold (up to +0.89 ps): ``net3661``, the
+  output of its input buffer, gained 0.17 fF from the tie wire of
+  ``spare_c25`` on the next M2 track for about 2 um.
+* ``s_axi_rdata[20]``, ``[27]`` and ``[29]`` clock-to-output (up to
+  +0.54 ps): the net between the register's inverter and the output buffer
+  gained about 0.07 fF.
+
+Every one was a net of a port path or of the path that sets a minimum
+period, with a tie wire on the next track. Of 1.1's nets on the flow's
+extraction, 2,638 changed by more than 0.001 fF and 396 by more than
+0.02 fF.
+
+Fix: a first step of the stage (``flow/spare/guard.tcl``) lists, from the
+1.1 database with its parasitics, every net on a path from an input port to
+the registers it reaches, every net on a path from a register to an output
+port, and the nets of the 20 worst register paths of each clock: 3,798
+nets, clock nets left to their own rule. The plan counts their wires a
+track wider and the route blocks the free tracks beside them near the
+clusters, as for clock wires and the two ``s_axi_aresetn`` nets.
+
+The plan took 66 clusters (20 in ``u_control`` tiles), one more than
+before, since the guarded wires take sites: 1,096 spares and 66 tie cells,
+1,162 cells, 126.3 um2. Coverage stays within 24.9 and 14.9 um, and the
+sizing case's reach is 25, 25, 13 and 13. The route held 27,437 keep-outs
+(12,000 beside clock wires, 15,437 beside the guarded nets). The global
+route ended without overflow after two tie nets, ``spare_c5_tie`` and
+``spare_c8_tie``, gave up their spacing rule, and its tightest place used
+45% of what detailed routing can fill. The detailed route left no violation
+on a tie net; 1,711 markers of held wires against keep-outs are counted
+apart, as before (152 in spare-07). 3,962 spare pins have an access point,
+and the wiring check found 24 rings on tie nets and no other fault.
+
+Against spare-12 on the flow's extraction:
+
+==================================================  ==========  ==========
+1.1 nets                                            spare-12    spare-13
+==================================================  ==========  ==========
+Changed by more than 0.001 fF                       2,638       3,209
+Changed by more than 0.02 fF                        396         251
+Guarded nets changed by more than 0.02 fF           43          12
+Largest change of a guarded net, fF                 0.172       0.051
+Clock nets changed, count and sum, fF               80, 0.61    94, 0.79
+==================================================  ==========  ==========
+
+The largest change on a guarded net is the port wire of
+``sample_in_data[139]`` on M2, with a tie wire three tracks away and M3 tie
+wires crossing under it. Tie wires run on the next M2 or M3 track beside
+398 of 1.1's nets for 61.1 um, none of them guarded or clock nets (a
+one-off count on the final DEF).
+
+The views of spare-13 against 1.1's (``make spare-handoff-check`` on the
+working build): no value differs by more than 0.5 ps (largest +0.36 ps,
+``s_axi_rdata[27]`` clock-to-output at SS). The comparison still fails on
+the load index of 12 output arcs (``task_out_data[131]`` to ``[141]`` and
+``s_axi_bresp[0]``), which is the port's own wire load and moved by 0.0001
+to 0.012 fF (``task_out_data[138]``, an M4 port wire over M3 tie wires of
+``spare_c55``); on one FF arc of ``task_out_data[70]`` and one of
+``task_out_data[141]`` whose tables the view writer sampled at other load
+points; and on 12 of the 24 clock insertion figures, 0.01 to 0.02 ps apart.
+With 1.1's reference registers every one of the 58 slack comparisons is
+within 0.5 ps (``make spare-check-paths``); at each layout's own registers
+sample-in setup at SS reads +8.7 ps against 1.1's +9.9 ps, the listed
+``tool:`` item, since the mean ``clk`` arrival moved again. A one-off
+timing session at SS on each layout's sign-off parasitics, with the views'
+constraints, read every register's clock arrival: those of 1.2 are within
+0.078 ps of 1.1's, 1,080 of 8,278 registers differ by more than 0.01 ps (the
+most, ``u_task_output.word_0``, on ``clknet_leaf_10__009092_``, which gained
+0.040 fF on the flow's extraction), and the mean late arrival is 0.0046 ps
+later.
+
 Result
 ------
 
-The final step of spare-12 timed both modes on the flow's parasitics
+The final step of spare-13 timed both modes on the flow's parasitics
 against 1.1's final database, in ps::
 
    mode   corner      setup      setup       hold       hold
                      before      after     before      after
    func   ss           6.85       6.85      24.90      24.90
    func   ff         146.34     146.34       9.21       9.21
-   shift  ss        4573.97    4573.97      24.90      24.90
-   shift  ff        4776.35    4776.35       9.21       9.21
+   shift  ss        4573.97    4573.83      24.90      24.90
+   shift  ff        4776.35    4776.30       9.21       9.21
 
-In spare-07 the shift-mode setup at SS had read 4573.72 ps after, on the
-``s_axi_aresetn`` path. The global route of the tie nets ended without
-overflow, and its tightest place (74.5, 3.2) to (76.7, 5.4) um used 45% of
-what detailed routing can fill. The router's wiring check found 11 faults,
-all rings on tie nets. The sign-off figures are in ``release_1.2.rst``.
+The shift-mode setup at SS reads 0.14 ps less than 1.1's on the flow's
+parasitics (spare-07: 0.25 ps less, spare-12: equal); on the sign-off's
+parasitics the same path is 0.10 ps slower than 1.1's with 1.1's reference
+registers (``make spare-check-paths``). The global route of the tie nets
+ended without overflow, its tightest place at (191.2, 71.3) to (193.3,
+73.4) um. The router's wiring check found 24 faults, all rings on tie nets.
+The sign-off figures are in ``release_1.2.rst``.
 
 Not done by the stage: hold repair and TT timing, which need none as no
 functional net changes, and a check that the rings on tie nets are the only
