@@ -11,6 +11,8 @@ FLOW_HOOK_DIR := $(wildcard tools/pnr)
 # SIMULATION
 # $(SCAN_SIM_RUN) FILE_LIST TOP LOG, run in the folder of the file list
 SCAN_SIM_RUN := tools/scan_sim.sh
+# $(UNIT_SIM_RUN) FILE_LIST TOP LOG, four-state, run from the project root
+UNIT_SIM_RUN := tools/unit_sim.sh
 # $(call sim_four_state,FILE_LIST,TOP,SEED,LOG)
 sim_four_state = poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
