@@ -112,9 +112,11 @@ Offset   Name                       Kind  Reset        Fields
 0x000C   ``LANES``                  RO    ``L``        lanes per expert group
 0x0010   ``SAMPLES_IN``             RO    0            complete samples taken by the intake, wraps
 0x0014   ``SAMPLES_OUT``            RO    0            samples whose beat 3 was taken, wraps
-0x0018   ``FRAMING_ERRORS``         RO    0            beats discarded by the framing rule, wraps
+0x0018   ``FRAMING_ERRORS``         RO    0            beats discarded by the framing rule, stops at
+                                                       0xFFFFFFFF (release 1.2.1)
 0x001C   ``CONFIG_ERRORS``          RO    0            configuration accesses refused because the
-                                                       tower was not held and idle, wraps
+                                                       tower was not held and idle, stops at
+                                                       0xFFFFFFFF (release 1.2.1)
 0x0020   ``WINDOW``                 RW    0            [8:0] ``INDEX``, [12] ``GATE``, [31] ``WRITE``;
                                                        a write runs a window command
 0x0024   ``REQUANT_SATURATIONS``    RO    0            requantizer values whose rounded quotient lay
@@ -137,7 +139,9 @@ counts include a sample that is computing.
 Bits not named read as 0 and are ignored on write. ``WSTRB`` selects the
 bytes written in ``CONTROL``, ``EXPERT_SCALE``, ``TASK_SCALE`` and ``STAGE``.
 A write to ``WINDOW`` takes all of ``WDATA`` whatever its strobes. Every
-counter is 32 bits and wraps.
+counter is 32 bits. ``FRAMING_ERRORS`` and ``CONFIG_ERRORS`` stop at
+0xFFFFFFFF (release 1.2.1) and hold that value until a core reset. The
+other counters wrap, as the two error counters did up to release 1.2.
 
 Saturation counters
 ~~~~~~~~~~~~~~~~~~~
