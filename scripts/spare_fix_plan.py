@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import json
 import os
 import pathlib
 import random
@@ -1301,11 +1302,78 @@ def make_plan(arguments):
     return plan
 
 
+# MACHINE-READABLE PATCH
+FIX_PREFIX = "mfix_"
+
+
+def fix_net(name):
+    """New nets of the plan are named u_control.<register>_<suffix>; the layout calls them mfix_<register>_<suffix>."""
+    prefix = f"{HIERARCHY}."
+    return FIX_PREFIX + name[len(prefix):] if name.startswith(prefix) else name
+
+
+def patch_data(plan):
+    """Cells, pins and nets of the fix as the layout stage applies them to the 1.2 database."""
+    cells = []
+    new_nets = {}
+    branched = {}
+    cut_nets = []
+    ties = {}
+    for gate in plan.gates:
+        if gate.cut and not gate.cut.driver_cut:
+            raise PlanError(f"{gate.counter.label}: the patch carries only cuts at the driver, and "
+                            f"{gate.cut.net} is cut at its load pins")
+        match = SPARE_NAME.match(gate.spare)
+        pins = {}
+        for pin, source in zip(GATES[gate.kind][0], gate.inputs):
+            if isinstance(source, Gate):
+                net = fix_net(source.output)
+            elif gate.cut and source is gate.inputs[0]:
+                net = fix_net(source.net)
+                new_nets.setdefault(net, []).append(list(gate.cut.driver))
+            else:
+                net = source.net
+                branched.setdefault(net, []).append([gate.spare, pin])
+                pins[pin] = net
+                continue
+            new_nets.setdefault(net, []).append([gate.spare, pin])
+            pins[pin] = net
+        output = fix_net(gate.output)
+        pins[GATE_OUTPUT] = output
+        if gate.cut:
+            cut_nets.append({"name": gate.cut.net, "kind": "cut", "old_driver": list(gate.cut.driver),
+                             "new_driver": [gate.spare, GATE_OUTPUT]})
+        else:
+            new_nets.setdefault(output, []).insert(0, [gate.spare, GATE_OUTPUT])
+        tie_nets = {plan.spare_pins.get((gate.spare, pin)) for pin in GATES[gate.kind][0]}
+        if len(tie_nets) != 1 or None in tie_nets or next(iter(tie_nets)) not in plan.ties:
+            raise PlanError(f"{gate.spare}: its inputs are not all on one tie net in the DEF")
+        tie = next(iter(tie_nets))
+        ties.setdefault(tie, []).extend([gate.spare, pin] for pin in GATES[gate.kind][0])
+        cells.append({"instance": gate.spare, "master": plan.layout.components[gate.spare][0],
+                      "cluster": match.group(1), "tie_net": tie, "counter": gate.counter.label,
+                      "gate": gate.role, "pins": pins})
+    for name, pins in new_nets.items():
+        drivers = [pin for pin in pins if pin[1] == GATE_OUTPUT or not pin[0].startswith("spare_")]
+        if len(drivers) != 1 or len(pins) < 2:
+            raise PlanError(f"new net {name} has {len(drivers)} drivers and {len(pins)} pins")
+    nets = [{"name": name, "kind": "new", "pins": pins} for name, pins in new_nets.items()]
+    nets += [{"name": name, "kind": "branched", "added": added} for name, added in branched.items()]
+    nets += cut_nets
+    nets += [{"name": name, "kind": "tie", "removed": removed} for name, removed in ties.items()]
+    names = [net["name"] for net in nets]
+    if len(set(names)) != len(names):
+        raise PlanError("the patch names a net twice")
+    return {"generated_by": "scripts/spare_fix_plan.py", "netlist": plan.netlist_label, "def": plan.def_label,
+            "cells": cells, "nets": nets}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Plan the saturating error counter fix on the spare cells.")
     parser.add_argument("--netlist", default=str(ROOT / NETLIST), help="final netlist of release 1.1")
     parser.add_argument("--def", dest="layout", default=str(ROOT / DEF), help="final DEF of release 1.2")
     parser.add_argument("--output", default=str(ROOT / OUTPUT))
+    parser.add_argument("--patch", help="also write the fix as a machine-readable patch (JSON)")
     flow_home = os.environ.get("FLOW_HOME", "")
     parser.add_argument("--liberty", default=f"{flow_home}/platforms/asap7/lib/NLDM" if flow_home else "",
                         help="folder of the ASAP7 NLDM Liberty files")
@@ -1313,6 +1381,7 @@ def main(argv=None):
     try:
         plan = make_plan(arguments)
         text = render(plan)
+        patch = json.dumps(patch_data(plan), indent=1) + "\n" if arguments.patch else None
     except PlanError as error:
         print(f"spare_fix_plan: error: {error}", file=sys.stderr)
         return 1
@@ -1321,6 +1390,10 @@ def main(argv=None):
     partial = output.with_name(output.name + ".partial")
     partial.write_text(text)
     partial.replace(output)
+    if patch:
+        path = pathlib.Path(arguments.patch)
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(patch)
     for counter in plan.counters:
         cuts = ", ".join(f"{cut.net} (active {'high' if cut.inactive == 0 else 'low'}, cut at "
                          f"{'the driver' if cut.driver_cut else plural(len(cut.moved), 'load pin')})"
