@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import re
 import statistics
@@ -402,10 +403,69 @@ def by_number(cluster):
     return int(cluster[1:])
 
 
+# METAL FIX PATCH
+def read_patch(path):
+    """The patch's cells by instance, each with its counter, gate and the nets of the pins it connects."""
+    try:
+        patch = json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise InputError(f"patch {path} not read: {error}")
+    cells = patch.get("cells") if isinstance(patch, dict) else None
+    if not cells or not isinstance(cells, list):
+        raise InputError(f"patch {path} lists no cells")
+    taken = {}
+    for number, cell in enumerate(cells):
+        fields = ("instance", "master", "cluster", "tie_net", "counter", "gate", "pins")
+        if not isinstance(cell, dict) or any(field not in cell for field in fields) or \
+                not isinstance(cell["pins"], dict) or not cell["pins"]:
+            raise InputError(f"patch {path} cell {number} lacks one of {', '.join(fields)}")
+        match = SPARE_NAME.match(cell["instance"])
+        if not match or match.group(2):
+            raise InputError(f"patch {path} cell {cell['instance']} is not a spare")
+        if cell["cluster"] != match.group(1) or cell["tie_net"] != f"spare_{match.group(1)}_tie":
+            raise InputError(f"patch {path} gives {cell['instance']} cluster {cell['cluster']} "
+                             f"and tie net {cell['tie_net']}")
+        if cell["instance"] in taken:
+            raise InputError(f"patch {path} lists {cell['instance']} twice")
+        taken[cell["instance"]] = cell
+    return taken
+
+
+def used_spares(spares, cluster_of, components, masters, layout):
+    """Spares whose output drives a load or whose input is on a net other than their tie net."""
+    used = {}
+    for name in spares:
+        own = f"spare_{cluster_of[name]}_tie"
+        for pin, info in masters[components[name]["master"]]["pins"].items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = layout["net_of"].get((name, pin))
+            if net is None:
+                continue
+            if info["direction"] == "INPUT" and net != own:
+                used.setdefault(name, []).append(f"{pin} on {net}")
+            elif info["direction"] in ("OUTPUT", "INOUT") and \
+                    any((i, p) != (name, pin) for i, p in layout["nets"].get(net, ())):
+                used.setdefault(name, []).append(f"{pin} drives {net}")
+    return used
+
+
+def kind_of(name):
+    return SPARE_NAME.match(name).group(3)
+
+
+def tally(names, key):
+    counts = Counter(key(name) for name in names)
+    return ", ".join(f"{label} {count}" for label, count in counts.items())
+
+
 # REPORT
 class Items:
     def __init__(self):
         self.failed = False
+
+    def note(self, name, figures):
+        print(f"INFO {name}: {figures}")
 
     def report(self, name, offenders, figures, fault=""):
         status = "FAIL" if offenders else "PASS"
@@ -450,6 +510,8 @@ def arguments(argv=None):
     parser.add_argument("--reach", type=float, default=30.0, help="um from the nearest error counter flop")
     parser.add_argument("--reach-need", action="append", metavar="TYPE=COUNT",
                         help="spares of a type needed within reach, once per type (or4=20 and4=20 or2=4 and2=4)")
+    parser.add_argument("--fix", metavar="PATCH", help="the metal fix patch (JSON) whose cells, and no others, "
+                        "must be used; without it every spare must be unused")
     args = parser.parse_args(argv)
     args.needs = parse_needs(args.reach_need or ["or4=20", "and4=20", "or2=4", "and2=4"])
     return args
@@ -472,6 +534,7 @@ def main():
     # INPUTS
     try:
         masters, sites, mix, halo, layout = read_inputs(args)
+        patch = read_patch(args.fix) if args.fix else {}
     except (InputError, OSError) as error:
         items.report("inputs", [str(error)], "")
         finish(items)
@@ -579,11 +642,18 @@ def main():
                  f"nearest cluster at a median {median[False]}, {median[True]} in unit tiles; "
                  f"widest cluster {widest:.1f} um from its tie cell")
 
+    # USE
+    # Spares that the patch takes and that are in use are held to the patch below, and every
+    # other spare to the plan of release 1.2: inputs tied, output open
+    used = used_spares(spares, cluster_of, components, masters, layout)
+    taken = {name for name in used if name in patch}
+    unused = spares - set(used)
+
     # TIE NETS
     offenders = []
     tie_nets = {f"spare_{cluster}_tie": cluster for cluster in clusters}
     inputs = 0
-    for name in sorted(spares):
+    for name in sorted(spares - taken):
         own = f"spare_{cluster_of[name]}_tie"
         for pin, info in masters[components[name]["master"]]["pins"].items():
             if info["direction"] != "INPUT":
@@ -617,7 +687,7 @@ def main():
     # OUTPUTS
     offenders = []
     outputs = 0
-    for name in sorted(spares):
+    for name in sorted(spares - taken):
         for pin, info in masters[components[name]["master"]]["pins"].items():
             if info["direction"] not in ("OUTPUT", "INOUT") or info["use"] in ("POWER", "GROUND"):
                 continue
@@ -627,6 +697,57 @@ def main():
             if others:
                 offenders.append(f"{name} {pin} output with a load: net {net} holds {', '.join(others[:3])}")
     items.report("outputs", offenders, f"{outputs} spare outputs open")
+
+    # USED SPARES
+    offenders = []
+    for name, cell in patch.items():
+        where = f"{cell['counter']} {cell['gate']}"
+        if name not in components:
+            offenders.append(f"{name} ({where}) of the patch is not in the layout")
+        elif components[name]["master"] != cell["master"]:
+            offenders.append(f"{name} ({where}) is a {components[name]['master']}, the patch gives {cell['master']}")
+        elif name not in used:
+            offenders.append(f"{name} ({where}) of the patch is not used")
+    for name in sorted(set(used) - taken):
+        reason = "no patch is given" if not args.fix else "the patch does not take it"
+        offenders.append(f"{name} is used ({', '.join(used[name][:3])}), but {reason}")
+    tied_inputs = 0
+    for name in sorted(taken):
+        own = f"spare_{cluster_of[name]}_tie"
+        wanted = patch[name]["pins"]
+        pins = masters[components[name]["master"]]["pins"]
+        offenders += [f"{name} {pin}: the patch names a pin that {components[name]['master']} does not have"
+                      for pin in wanted if pin not in pins]
+        for pin, info in pins.items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = layout["net_of"].get((name, pin))
+            if info["direction"] == "INPUT" and net is None:
+                offenders.append(f"used spare {name} {pin} unconnected")
+            elif pin in wanted and net != wanted[pin]:
+                offenders.append(f"used spare {name} {pin} on {net or 'no net'}, the patch gives {wanted[pin]}")
+            elif pin not in wanted and info["direction"] == "INPUT" and net != own:
+                offenders.append(f"used spare {name} {pin}, which the patch leaves unused, on {net}, not on {own}")
+            elif pin not in wanted and info["direction"] == "INPUT":
+                tied_inputs += 1
+    flops = [name for name in spares if any(pin["use"] == "CLOCK" for pin in
+                                            masters[components[name]["master"]]["pins"].values())]
+    if used:
+        by_type = tally(sorted(used, key=lambda n: list(mix).index(kind_of(n))), kind_of)
+        by_cluster = tally(sorted(used, key=lambda n: by_number(cluster_of[n])), cluster_of.get)
+        source = f"{len(taken)} of them taken by the patch's {len(patch)} cells" if args.fix else "no patch given"
+        summary = (f"{len(used)} used, {source}; by type {by_type}; by cluster {by_cluster}; "
+                   f"{tied_inputs} unused inputs of used spares tied")
+    else:
+        summary = "none used" + (f" of the patch's {len(patch)} cells" if patch else ", and no patch is given")
+    items.report("used spares", offenders,
+                 f"{summary}; {sum(name in unused for name in flops)} of {len(flops)} spare flops tied "
+                 f"with open outputs")
+
+    # INVENTORY
+    remaining = Counter(kind_of(name) for name in unused)
+    items.note("inventory", f"{len(unused)} of {len(spares)} spares unused: " +
+               ", ".join(f"{kind} {remaining[kind]}" for kind in mix if kind != TIE_TYPE))
 
     # PLACEMENT
     offenders = []
@@ -679,46 +800,81 @@ def main():
                  f"on no tap cell, overlapping no cell and clear of the {halo} um halo of {len(macros)} macros")
 
     # COVERAGE
-    offenders = [f"{name} is not placed" for name in cell_names if name not in centres]
+    # With a patch the placed spares, used ones among them, must still meet the limits of the
+    # base layers, and the coverage of the unused ones is recorded for the next fix
+    not_placed = [f"{name} is not placed" for name in cell_names if name not in centres]
     placed_cells = [name for name in cell_names if name in centres]
     queries = [centres[name] for name in placed_cells]
     in_tiles = [floorplan.tile_of(name) in floorplan.any_unit for name in placed_cells]
-    worst = {}
-    for kind in combinational:
-        points = [centres[n] for n in spares if n in centres and SPARE_NAME.match(n).group(3) == kind]
-        reached = nearest(queries, points, 5.0)
-        worst[kind] = [0.0, 0.0]
-        for name, value, unit in zip(placed_cells, reached, in_tiles):
-            worst[kind][unit] = max(worst[kind][unit], value)
-            limit = args.unit_coverage if unit else args.coverage
-            if value > limit:
-                where = "in a unit tile" if unit else "outside the unit tiles"
-                offenders.append(f"{name} {where} is {value:.1f} um from the nearest {kind}, beyond {limit} um")
-    figures = ", ".join(f"{kind} {values[0]:.1f}/{values[1]:.1f}" for kind, values in worst.items())
-    items.report("coverage", offenders,
-                 f"worst distance to a spare per type, outside/in the unit tiles (limits "
-                 f"{args.coverage}/{args.unit_coverage} um): {figures}",
-                 f"{len(offenders)} standard cells beyond the coverage distance")
+
+    def coverage(names):
+        worst, offenders, beyond = {}, [], Counter()
+        for kind in combinational:
+            points = [centres[n] for n in names if n in centres and kind_of(n) == kind]
+            reached = nearest(queries, points, 5.0)
+            worst[kind] = [0.0, 0.0]
+            for name, value, unit in zip(placed_cells, reached, in_tiles):
+                worst[kind][unit] = max(worst[kind][unit], value)
+                limit = args.unit_coverage if unit else args.coverage
+                if value > limit:
+                    where = "in a unit tile" if unit else "outside the unit tiles"
+                    offenders.append(f"{name} {where} is {value:.1f} um from the nearest {kind}, beyond {limit} um")
+                    beyond[kind] += 1
+        return ", ".join(f"{kind} {values[0]:.1f}/{values[1]:.1f}" for kind, values in worst.items()), \
+            offenders, beyond
+
+    limits = f"{args.coverage}/{args.unit_coverage} um"
+    if patch:
+        figures, offenders, _ = coverage(spares)
+        offenders = not_placed + offenders
+        items.report("placed coverage", offenders,
+                     f"worst distance to a placed spare per type, used ones included, outside/in the unit tiles "
+                     f"(limits {limits}): {figures}",
+                     f"{len(offenders)} standard cells beyond the coverage distance")
+        figures, _, beyond = coverage(unused)
+        items.note("coverage", f"worst distance to an unused spare per type, outside/in the unit tiles: {figures}; "
+                   f"cells beyond {limits}: " +
+                   (", ".join(f"{kind} {count}" for kind, count in beyond.items()) if beyond else "none"))
+    else:
+        figures, offenders, _ = coverage(unused)
+        offenders = not_placed + offenders
+        items.report("coverage", offenders,
+                     f"worst distance to a spare per type, outside/in the unit tiles (limits {limits}): {figures}",
+                     f"{len(offenders)} standard cells beyond the coverage distance")
 
     # REACH
-    offenders = []
     counter_points = [centres[name] for name in placed_cells if COUNTERS.match(name)]
-    if not counter_points:
-        offenders.append("no error counter flops (u_control.framing_errors*, u_control.config_errors*)")
-    counts = {}
-    for kind, need in args.needs.items():
-        if kind not in mix:
-            offenders.append(f"reach type {kind} is not in the mix")
-            continue
-        points = [centres[n] for n in spares if n in centres and SPARE_NAME.match(n).group(3) == kind]
-        counts[kind] = sum(1 for point in points
-                           if counter_points and min(distance(point, c) for c in counter_points) <= args.reach)
-        if counts[kind] < need:
-            offenders.append(f"{counts[kind]} {kind} ({mix[kind]['master']}) within {args.reach} um "
-                             f"of the error counters, {need} needed")
-    items.report("reach", offenders,
-                 f"within {args.reach} um of the {len(counter_points)} error counter flops: " +
-                 ", ".join(f"{kind} {counts.get(kind, 0)} (need {need})" for kind, need in args.needs.items()))
+
+    def reach(names):
+        offenders = [] if counter_points else \
+            ["no error counter flops (u_control.framing_errors*, u_control.config_errors*)"]
+        counts = {}
+        for kind, need in args.needs.items():
+            if kind not in mix:
+                offenders.append(f"reach type {kind} is not in the mix")
+                continue
+            points = [centres[n] for n in names if n in centres and kind_of(n) == kind]
+            counts[kind] = sum(1 for point in points
+                               if counter_points and min(distance(point, c) for c in counter_points) <= args.reach)
+            if counts[kind] < need:
+                offenders.append(f"{counts[kind]} {kind} ({mix[kind]['master']}) within {args.reach} um "
+                                 f"of the error counters, {need} needed")
+        return counts, offenders
+
+    if patch:
+        counts, offenders = reach(spares)
+        items.report("placed reach", offenders,
+                     f"placed spares, used ones included, within {args.reach} um of the {len(counter_points)} "
+                     f"error counter flops: " +
+                     ", ".join(f"{kind} {counts.get(kind, 0)} (need {need})" for kind, need in args.needs.items()))
+        counts, _ = reach(unused)
+        items.note("reach", f"unused spares within {args.reach} um of the {len(counter_points)} error counter "
+                   f"flops: " + ", ".join(f"{kind} {counts.get(kind, 0)}" for kind in args.needs))
+    else:
+        counts, offenders = reach(unused)
+        items.report("reach", offenders,
+                     f"within {args.reach} um of the {len(counter_points)} error counter flops: " +
+                     ", ".join(f"{kind} {counts.get(kind, 0)} (need {need})" for kind, need in args.needs.items()))
     finish(items)
 
 

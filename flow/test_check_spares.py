@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -80,6 +81,10 @@ class Layout:
                             if name not in macros and not name.startswith("spare_") and
                             not check_spares.PHYSICAL.match(c["master"]) and name in self.floorplan.centres)
         self.rows = {row["y"]: row for row in layout["rows"]}
+        self.patch = check_spares.read_patch(self.args.fix) if self.args.fix else {}
+        # Items that judge coverage and reach: with a patch, those of all placed spares
+        self.coverage_item = "placed coverage" if self.patch else "coverage"
+        self.reach_item = "placed reach" if self.patch else "reach"
 
     def pins(self, name, direction):
         return [pin for pin, info in self.masters[self.components[name]["master"]]["pins"].items()
@@ -99,6 +104,8 @@ class Layout:
             if extra and not in_control:
                 continue
             for name in sorted(n for names in self.clusters[cluster].values() for n in names.values()):
+                if name in self.patch:
+                    continue
                 if kind is None or self.kind(name) == kind:
                     if not extra or name.endswith(f"_{self.mix[kind]['count']}"):
                         return name
@@ -167,7 +174,7 @@ def cell_beyond_coverage(text, layout):
             if check_spares.distance(centres[name], centres[cell]) <= layout.args.coverage + 1.0}
     names = {name for name in layout.spares + sorted(layout.tie_of.values()) if layout.cluster(name) in near}
     # The check lists only the first few cells by name, so the failure is matched by its count line
-    return drop_instances(text, names), "coverage", "standard cells beyond the coverage distance"
+    return drop_instances(text, names), layout.coverage_item, "standard cells beyond the coverage distance"
 
 
 def spare_on_tap(text, layout):
@@ -240,7 +247,7 @@ def short_reach(text, layout):
     counters = [centres[name] for name in layout.cells if check_spares.COUNTERS.match(name)]
     names = {name for name in layout.spares if layout.kind(name) == kind and
              min(check_spares.distance(centres[name], c) for c in counters) <= layout.args.reach}
-    return drop_instances(text, names), "reach", f"0 {kind} ({layout.mix[kind]['master']}) within"
+    return drop_instances(text, names), layout.reach_item, f"0 {kind} ({layout.mix[kind]['master']}) within"
 
 
 def no_spares(text, layout):
@@ -251,6 +258,69 @@ def line_not_read(text, layout):
     spare = layout.first_spare()
     return edit_component(text, spare, lambda line: line.replace(" ;", " + BOGUS 1 ;")), "inputs", "not read"
 
+
+# USED SPARES
+# These need a patch, and take its first cell in plan order
+def first_taken(layout):
+    cell = next(iter(layout.patch.values()))
+    inputs = [pin for pin in layout.pins(cell["instance"], "INPUT") if pin in cell["pins"]]
+    if not inputs:
+        raise LookupError(f"{cell['instance']} has no input that the patch connects")
+    return cell, inputs
+
+
+def used_input_unconnected(text, layout):
+    cell, inputs = first_taken(layout)
+    name, pin = cell["instance"], inputs[0]
+    return unhook(text, name, pin), "used spares", f"used spare {name} {pin} unconnected"
+
+
+def used_input_off_patch_net(text, layout):
+    cell, inputs = first_taken(layout)
+    name, pin = cell["instance"], inputs[0]
+    net = layout.functional_net()
+    return hook(unhook(text, name, pin), name, pin, net), "used spares", \
+        f"used spare {name} {pin} on {net}, the patch gives {cell['pins'][pin]}"
+
+
+def used_input_left_by_patch(text, layout):
+    # The layout is unchanged and the patch copy no longer names one input, which the layout
+    # still connects: the check must want that input on its tie net
+    cell, inputs = first_taken(layout)
+    name, pin = cell["instance"], inputs[-1]
+    patch = json.loads(Path(layout.args.fix).read_text())
+    for entry in patch["cells"]:
+        if entry["instance"] == name:
+            del entry["pins"][pin]
+    return text, "used spares", f"used spare {name} {pin}, which the patch leaves unused, on", patch
+
+
+def spare_outside_patch(text, layout):
+    cell, _ = first_taken(layout)
+    net = next(net for pin, net in cell["pins"].items() if pin in layout.pins(cell["instance"], "OUTPUT"))
+    spare = next(name for name in layout.spares if layout.cluster(name) == cell["cluster"] and
+                 name not in layout.patch and layout.pins(name, "INPUT") and layout.kind(name) != "sdfh")
+    pin = layout.pins(spare, "INPUT")[0]
+    return hook(unhook(text, spare, pin), spare, pin, net), "used spares", f"{spare} is used ({pin} on {net}"
+
+
+def patch_cell_unused(text, layout):
+    cell, _ = first_taken(layout)
+    name = cell["instance"]
+    for pin in cell["pins"]:
+        text = unhook(text, name, pin)
+    for pin in layout.pins(name, "INPUT"):
+        text = hook(text, name, pin, cell["tie_net"])
+    return text, "used spares", f"{name} ({cell['counter']} {cell['gate']}) of the patch is not used"
+
+
+FIX_MUTANTS = [
+    ("used spare input unconnected", used_input_unconnected),
+    ("used spare input off the patch's net", used_input_off_patch_net),
+    ("used spare input that the patch leaves unused off its tie net", used_input_left_by_patch),
+    ("used spare outside the patch", spare_outside_patch),
+    ("patch cell left unused", patch_cell_unused),
+]
 
 MUTANTS = [
     ("spare input floating", input_floating),
@@ -288,6 +358,8 @@ def main():
     check_args = args.check_args[1:] if args.check_args[:1] == ["--"] else args.check_args
     check = [sys.executable, str(Path(__file__).with_name("check_spares.py"))] + check_args
     failed = False
+    fix = check_spares.arguments(check_args + ["--def", args.def_file]).fix
+    table_fix = ["--fix", fix] if fix else []
 
     if args.generator:
         with tempfile.TemporaryDirectory() as folder:
@@ -311,15 +383,21 @@ def main():
     with tempfile.TemporaryDirectory(dir=args.work) as folder:
         def attempt(index, label, mutate):
             try:
-                broken, item, expected = mutate(text, layout)
+                broken, item, expected, *patch = mutate(text, layout)
             except (LookupError, StopIteration, ValueError) as error:
                 return f"{label}: no target in the layout ({error})", True
-            if broken == text:
+            if broken == text and not patch:
                 return f"{label}: the copy is unchanged", True
             path = Path(folder) / f"broken_{index}.def"
             path.write_text(broken)
-            result = run(check + ["--def", str(path)])
+            extra = []
+            if patch:
+                extra = ["--fix", str(Path(folder) / f"broken_{index}.json")]
+                Path(extra[1]).write_text(json.dumps(patch[0], indent=2) + "\n")
+            result = run(check + ["--def", str(path)] + extra)
             path.unlink()
+            if patch:
+                Path(extra[1]).unlink()
             lines = result.stdout.splitlines()
             named = next((line.strip() for line in lines if expected in line), None)
             caught = result.returncode == 1 and f"FAIL {item}:" in result.stdout and named is not None and \
@@ -328,8 +406,9 @@ def main():
             return f"{label}: exit {result.returncode}, {'caught' if caught else 'NOT caught'} by {item}: " \
                    f"{message[:160]}", not caught
 
+        mutants = MUTANTS + (FIX_MUTANTS if layout.patch else [])
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            outcomes = pool.map(lambda entry: attempt(entry[0], *entry[1]), enumerate(MUTANTS))
+            outcomes = pool.map(lambda entry: attempt(entry[0], *entry[1]), enumerate(mutants))
             for line, missed in outcomes:
                 print(line)
                 failed |= missed
@@ -338,23 +417,27 @@ def main():
         # The table must be written and confirmed from the good layout, and refused for a
         # moved spare and for a layout without spares
         table = Path(folder) / "spare_table.csv"
-        written = run([sys.executable, str(TABLE), "--def", args.def_file, "--out", str(table)])
-        confirmed = run([sys.executable, str(TABLE), "--def", args.def_file, "--check", str(table)])
+        written = run([sys.executable, str(TABLE), "--def", args.def_file, "--out", str(table)] + table_fix)
+        confirmed = run([sys.executable, str(TABLE), "--def", args.def_file, "--check", str(table)] + table_fix)
         passed = written.returncode == 0 and confirmed.returncode == 0
         print(f"spare table of the good layout: exit {written.returncode} and {confirmed.returncode} on its check, "
               f"{'passed' if passed else 'NOT passed'}")
         failed |= not passed
-        for label, mutate, expected in (("spare table of a moved spare", spare_off_grid, "differs from"),
-                                         ("spare table of a layout without spares", no_spares, "no spare cells")):
+        table_cases = [("spare table of a moved spare", spare_off_grid, "differs from"),
+                       ("spare table of a layout without spares", no_spares, "no spare cells")]
+        if layout.patch:
+            table_cases.append(("spare table of a patch cell left unused", patch_cell_unused,
+                                "differ from the patch's cells"))
+        for label, mutate, expected in table_cases:
             path = Path(folder) / "broken_table.def"
             path.write_text(mutate(text, layout)[0])
-            result = run([sys.executable, str(TABLE), "--def", str(path), "--check", str(table)])
+            result = run([sys.executable, str(TABLE), "--def", str(path), "--check", str(table)] + table_fix)
             path.unlink()
             caught = result.returncode == 1 and expected in result.stdout
             print(f"{label}: exit {result.returncode}, {'caught' if caught else 'NOT caught'}")
             failed |= not caught
 
-    print(f"SPARE CHECK TEST {'FAIL' if failed else 'PASS'}: {len(MUTANTS)} broken copies and the spare table")
+    print(f"SPARE CHECK TEST {'FAIL' if failed else 'PASS'}: {len(mutants)} broken copies and the spare table")
     sys.exit(1 if failed else 0)
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import random
 from collections import defaultdict
@@ -141,12 +142,14 @@ def write_case(path):
     mix = read_mix()
     tie_nets = []
     open_nets = []
+    sites = {}
     for number, (x, y) in enumerate(anchors):
         cluster = f"c{number}"
         tie_master = next(master for kind, master, _, _ in mix if kind == "tielo")
         tie = f"spare_{cluster}_tielo"
         tx, ty, orient = rows.nearest(CELLS[tie_master][0], x, y)
         place(tie, tie_master, tx, ty, orient, "FIXED")
+        sites[cluster] = (tx, ty)
         extra = tile((tx, ty)) in unit_tiles["u_control"]
         pins = [f"( {tie} L )"]
         for kind, master, count, more in mix:
@@ -205,6 +208,63 @@ def write_case(path):
                      " + USE SIGNAL ;")
     lines += ["END NETS", "END DESIGN", ""]
     Path(path).write_text("\n".join(lines))
+    places = {c[0]: (c[2], c[3]) for c in components}
+    return {"sites": sites, "places": places, "chain": chain, "nets": [name for name, _ in nets]}
+
+
+def write_fix(path, case):
+    """A metal fix on the case in the shape of the release patches, for the check of used spares."""
+    def nearest_cluster(register, taken):
+        x, y = case["places"][register]
+        return min((abs(tx - x) + abs(ty - y), int(cluster[1:]), cluster)
+                   for cluster, (tx, ty) in case["sites"].items() if cluster not in taken)[2]
+
+    framing = nearest_cluster("u_control.framing_errors[0]$_SDFFE_PP0P_", set())
+    config = nearest_cluster("u_control.config_errors[0]$_SDFFE_PP0P_", {framing})
+    chain, names = case["chain"], case["nets"]
+    bits = names[:8]                   # QN nets of framing_errors[3:0] and config_errors[3:0]
+    first_gate = next(index for index, (_, master) in enumerate(chain) if master != FLOP)
+    cut = [(names[first_gate], chain[first_gate][0]), (names[first_gate + 2], chain[first_gate + 2][0])]
+
+    def cell(cluster, kind, master, counter, gate, pins):
+        return {"instance": f"spare_{cluster}_{kind}_0", "master": master, "cluster": cluster,
+                "tie_net": f"spare_{cluster}_tie", "counter": counter, "gate": gate, "pins": pins}
+
+    cells = [
+        cell(framing, "or4", "OR4x1_ASAP7_75t_R", "FRAMING_ERRORS", "group 0",
+             {"A": bits[0], "B": bits[1], "C": bits[2], "D": bits[3], "Y": "mfix_framing_errors_not_full"}),
+        cell(framing, "and2", "AND2x2_ASAP7_75t_R", "FRAMING_ERRORS", "enable",
+             {"A": "mfix_framing_errors_enable_in", "B": "mfix_framing_errors_not_full", "Y": cut[0][0]}),
+        # Input D of this OR4 stays on the tie net
+        cell(config, "or4", "OR4x1_ASAP7_75t_R", "CONFIG_ERRORS", "group 0",
+             {"A": bits[4], "B": bits[5], "C": bits[6], "Y": "mfix_config_errors_not_full_low"}),
+        cell(config, "nor2", "NOR2x1_ASAP7_75t_R", "CONFIG_ERRORS", "full",
+             {"A": "mfix_config_errors_not_full_low", "B": bits[7], "Y": "mfix_config_errors_full"}),
+        cell(config, "or2", "OR2x2_ASAP7_75t_R", "CONFIG_ERRORS", "enable",
+             {"A": "mfix_config_errors_enable_in", "B": "mfix_config_errors_full", "Y": cut[1][0]}),
+    ]
+    nets = []
+    drivers = {cut[0][0]: (cut[0][1], "mfix_framing_errors_enable_in"),
+               cut[1][0]: (cut[1][1], "mfix_config_errors_enable_in")}
+    for entry in cells:
+        for pin, net in entry["pins"].items():
+            if net in bits:
+                nets.append({"name": net, "kind": "branched", "added": [[entry["instance"], pin]]})
+            elif net in drivers:
+                nets.append({"name": net, "kind": "cut", "old_driver": [drivers[net][0], "Y"],
+                             "new_driver": [entry["instance"], pin]})
+    for name in ("mfix_framing_errors_not_full", "mfix_framing_errors_enable_in", "mfix_config_errors_not_full_low",
+                 "mfix_config_errors_full", "mfix_config_errors_enable_in"):
+        pins = [[entry["instance"], pin] for entry in cells for pin, net in entry["pins"].items() if net == name]
+        pins += [[driver, "Y"] for driver, new in drivers.values() if new == name]
+        nets.append({"name": name, "kind": "new", "pins": pins})
+    for cluster in (framing, config):
+        nets.append({"name": f"spare_{cluster}_tie", "kind": "tie",
+                     "removed": [[entry["instance"], pin] for entry in cells if entry["cluster"] == cluster
+                                 for pin in entry["pins"] if pin != "Y"]})
+    patch = {"generated_by": "tests/cases/spare_check/make_case.py", "def": "tests/cases/spare_check/spare_case.def",
+             "cells": cells, "nets": nets}
+    Path(path).write_text(json.dumps(patch, indent=2) + "\n")
 
 
 def escape(name):
@@ -215,7 +275,8 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the small spare layout for the spare check's test")
     parser.add_argument("--out", default=Path(__file__).parent, type=Path)
     args = parser.parse_args()
-    write_case(args.out / "spare_case.def")
+    case = write_case(args.out / "spare_case.def")
+    write_fix(args.out / "spare_case_fix.json", case)
 
 
 if __name__ == "__main__":
