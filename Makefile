@@ -9,6 +9,12 @@ include flow/eco_signoff.mk
 include flow/eco.mk
 include flow/grade.mk
 include flow/spare.mk
+# The patched copies hold no metal/ folder
+include $(wildcard metal/metal.mk)
+include $(wildcard metal/checks.mk)
+include $(wildcard metal/masks.mk)
+include $(wildcard metal/spares.mk)
+include $(if $(wildcard metal/metal.mk),flow/metal.mk)
 
 .DEFAULT_GOAL := all
 TOP := mmoe_tower
@@ -32,7 +38,7 @@ update_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
   signoff-ci flow-logs clean stamp-force
 .DELETE_ON_ERROR:
 
-all: handoff eco-handoff grade-handoff spare-handoff
+all: handoff eco-handoff grade-handoff spare-handoff metal-handoff
 
 stamp-force:
 
@@ -165,6 +171,8 @@ ci: tools-check
 	$(MAKE) mutant-kills eco-src-test eco-design-check eco-model eco-gate-rules eco-signoff-ci
 	$(MAKE) grade-design-check grade-signoff-ci grade-place-check grade-early
 	$(MAKE) spare-signoff-ci spare-check-case spare-fix-plan-test
+	$(MAKE) metal-design-check metal-signoff-ci metal-unit metal-unit-mutants metal-unit-mutants-test metal-mask-list-test \
+	  metal-counter-case-test metal-check-case
 
 clean:
 	rm -rf build/sim build/synth build/eq $(FLOW_RESULTS)
