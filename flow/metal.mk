@@ -17,6 +17,11 @@ METAL_PLAN         := $(METAL_RESULTS)/plan
 # Branches that start on their net's nearest pin: on its wire, the router left line-end
 # faults beside held neighbours that it could not clear (run metal-05)
 METAL_PIN_TAPS     := _000711_ _000723_ _000721_ _000693_ _000685_ _000681_ _000695_
+# A branch that starts on its net's longest wire: the piece nearest its spare is a 126 nm
+# stub between two vias over the flop's pin, which the router could not reach (run metal-07)
+METAL_LONG_TAPS    := _000677_
+# The detailed route repeats only at the same thread count
+METAL_ROUTE_THREADS := 4
 
 metal_env = FLOW_DESIGN_DIR=$(flow_design_dir) FLOW_RESULTS=$(METAL_RESULTS) FLOW_NETLIST=$(METAL_NETLIST) \
   FLOW_SDC=$(FLOW_SDC) FLOW_MODE_SDC="$(FLOW_MODE_SDC)" FLOW_THREADS=$(METAL_THREADS) FLOW_HOOK_DIR=$(FLOW_HOOK_DIR) \
@@ -86,7 +91,8 @@ $(METAL_RESULTS)/metal_2_route.def: $(METAL_RESULTS)/metal_2_route.stamp
 	@echo "metal step 2_route"
 	@rm -f $@
 	@$(PYTHON) $(FLOW_DIR)/metal_prepare.py --def $(METAL_START).def --patch $(METAL_PLAN)/counter_fix.json \
-	  $(metal_lef_args) $(addprefix --pin-tap ,$(METAL_PIN_TAPS)) --clear-margin 1.0 --out $(METAL_PLAN)/cuts.json \
+	  $(metal_lef_args) $(addprefix --pin-tap ,$(METAL_PIN_TAPS)) \
+	  $(addprefix --long-tap ,$(METAL_LONG_TAPS)) --clear-margin 1.0 --out $(METAL_PLAN)/cuts.json \
 	  --boxes $(METAL_PLAN)/regions.txt --clear $(METAL_PLAN)/clear.txt --clear-spares $(METAL_PLAN)/clear_spares.txt \
 	  --scratch-def $(METAL_RESULTS)/metal_1_scratch.def \
 	  --route-list $(METAL_PLAN)/route.txt > $(METAL_RESULTS)/logs/2_prepare.log 2>&1 \
@@ -95,7 +101,8 @@ $(METAL_RESULTS)/metal_2_route.def: $(METAL_RESULTS)/metal_2_route.stamp
 	  --clear $(METAL_PLAN)/clear.txt --clear-spares $(METAL_PLAN)/clear_spares.txt --guard-list $(METAL_PLAN)/guard_nets.txt --whole-list $(METAL_PLAN)/crossing_nets.txt \
 	  --route-list $(METAL_PLAN)/route.txt --out $(METAL_RESULTS)/metal_2_route.keepout \
 	  > $(METAL_RESULTS)/logs/2_keepout.log 2>&1 || (cat $(METAL_RESULTS)/logs/2_keepout.log; exit 1)
-	@$(metal_env) $(PNR) $(FLOW_DIR)/metal/route.tcl > $(METAL_RESULTS)/logs/2_route.log 2>&1 \
+	@$(metal_env) FLOW_THREADS=$(METAL_ROUTE_THREADS) $(PNR) $(FLOW_DIR)/metal/route.tcl \
+	  > $(METAL_RESULTS)/logs/2_route.log 2>&1 \
 	  || (tail -n 30 $(METAL_RESULTS)/logs/2_route.log; echo "metal step 2_route failed"; exit 1)
 	@$(PYTHON) $(FLOW_DIR)/check_overflow.py $(METAL_RESULTS)/logs/2_route.log
 	@$(PYTHON) $(FLOW_DIR)/metal_splice.py --base $(METAL_START).def --routed $(METAL_RESULTS)/metal_2_route.scratch.def \

@@ -87,10 +87,12 @@ def pin_tap(lines, nets, components, entry):
                key=lambda pin: (distance(components, added, pin[0]), pin))
 
 
-def wire_taps(lines, nets, components, patch, widths, vias, rules, pin_nets=(), driver_nets=(), drivers=None):
+def wire_taps(lines, nets, components, patch, widths, vias, rules, pin_nets=(), driver_nets=(), drivers=None,
+              long_nets=()):
     """For each branched net, the M2 or M3 piece of its 1.2 wiring nearest to the spare input:
     the branch starts on that wire, so that it needs no way into a pin among the counter's
-    crowded cells."""
+    crowded cells. A net in long_nets starts on its longest M2 or M3 piece instead, which
+    the router can reach at more places than a short piece between two vias."""
     taps = {}
     for entry in patch["nets"]:
         if entry["kind"] != "branched":
@@ -115,6 +117,8 @@ def wire_taps(lines, nets, components, patch, widths, vias, rules, pin_nets=(), 
                 x = min(max(spare[1], box[0]), box[2])
                 y = min(max(spare[2], box[1]), box[3])
                 cost = (abs(x - spare[1]) + abs(y - spare[2]), number)
+                if entry["name"] in long_nets:
+                    cost = (-length, number)
                 if best is None or cost < best[0]:
                     best = (cost, layer, box, number)
         if best is None:
@@ -277,6 +281,8 @@ def main():
                         help="a branched net whose branch starts on its nearest pin instead of its wire")
     parser.add_argument("--driver-tap", action="append", default=[], metavar="NET",
                         help="a branched net whose branch starts on its driver's pin")
+    parser.add_argument("--long-tap", action="append", default=[], metavar="NET",
+                        help="a branched net whose branch starts on its longest M2 or M3 wire")
     parser.add_argument("--clear", required=True, help="boxes around the cells whose pins the fix joins, kept free "
                         "of keep-outs so that the wires can leave them")
     parser.add_argument("--clear-spares", required=True, help="boxes around the spare cells that the fix takes, kept "
@@ -306,7 +312,8 @@ def main():
         drivers = {entry["name"]: driver_of(lines, nets, components, masters, entry["name"])
                    for entry in patch["nets"] if entry["kind"] == "branched"}
         pin_nets = set(args.pin_tap)
-        taps = wire_taps(lines, nets, components, patch, widths, vias, rules, pin_nets, set(args.driver_tap), drivers)
+        taps = wire_taps(lines, nets, components, patch, widths, vias, rules, pin_nets, set(args.driver_tap), drivers,
+                          set(args.long_tap))
         boxes = route_boxes(patch, cuts, taps, components, round(args.margin * 1000))
         clear = clear_boxes(patch, cuts, taps, components, masters, round(args.clear_margin * 1000))
         spare_boxes = []
