@@ -10,15 +10,31 @@ set_layers
 free_scan_enable
 set block [ord::get_db_block]
 check_placement -verbose -report_file_name $reports/metal_final.placement.rpt
+set fix_nets [get_nets mfix_*]
+set failures {}
+set lines {}
+set slow [lindex $corners 0]
+
+# BOUND
+# The fix paths with 1.2's parasitics, in which the fix's own wires have no length and its
+# branches add only their pins: no routing of the fix gives them more slack than this
+foreach corner $corners {
+  read_spef -corner $corner $::env(METAL_START_SPEF)
+}
+set paths [find_timing_paths -through $fix_nets -from [get_clocks clk] -to [get_clocks clk] -path_delay max \
+             -corner $slow -group_path_count 1]
+if {[llength $paths]} {
+  lappend lines [format "Fix paths inside clk, worst setup at %s with the fix's wires at zero length: %+.2f ps" \
+                   $slow [get_property [lindex $paths 0] slack]]
+}
+report_checks -through $fix_nets -from [get_clocks clk] -to [get_clocks clk] -path_delay max -group_path_count 10 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $reports/metal_final.fix_bound.rpt
+
 read_parasitics $results/metal_final.spef
 
 # FIX PATHS
 # Paths inside clk through the fix's nets, and the axi_clk to clk paths through the
 # CONFIG_ERRORS enable gate, at the slow corner
-set fix_nets [get_nets mfix_*]
-set failures {}
-set lines {}
-set slow [lindex $corners 0]
 set paths [find_timing_paths -through $fix_nets -from [get_clocks clk] -to [get_clocks clk] -path_delay max \
              -corner $slow -group_path_count 1]
 if {![llength $paths]} {
@@ -28,6 +44,16 @@ if {![llength $paths]} {
   lappend lines [format "Fix paths inside clk, worst setup at %s: %+.2f ps (bar %+.1f)" $slow $fix_slack $metal_fix_setup_bar]
   if {$fix_slack < $metal_fix_setup_bar} {
     lappend failures "a fix path inside clk has $fix_slack ps of setup"
+  }
+}
+foreach register {framing_errors config_errors} {
+  set paths [find_timing_paths -through [get_nets mfix_${register}_*] -from [get_clocks clk] -to [get_clocks clk] \
+               -path_delay max -corner $slow -group_path_count 1]
+  if {[llength $paths]} {
+    set path [lindex $paths 0]
+    lappend lines [format "  through the %s fix: %+.2f ps, %s to %s" [string toupper $register] \
+                     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                     [get_full_name [get_property $path endpoint]]]
   }
 }
 set enable [get_nets $metal_crossing_enable_net]
