@@ -14,6 +14,10 @@ METAL_SIGNOFF_DIR  := build/signoff/$(METAL)
 METAL_SIGNOFF_RUNS := $(METAL_DIR)/signoff_runs
 METAL_CHECKS       := $(METAL_DIR)/checks
 METAL_PLAN         := $(METAL_RESULTS)/plan
+# Counters held by a gate at each D pin: FRAMING_ERRORS's enable is the carry-in of its
+# increment, so a detect tree ahead of it lies on the carry chain and missed setup by 219 ps
+# (run metal-09)
+METAL_HOLD_AT_D    := FRAMING_ERRORS
 # Branches that start on their net's nearest pin: on its wire, the router left line-end
 # faults beside held neighbours that it could not clear (run metal-05)
 METAL_PIN_TAPS     := _000711_ _000723_ _000721_ _000693_ _000685_ _000681_ _000695_
@@ -63,6 +67,7 @@ $(METAL_PLAN)/counter_fix.json: $(METAL_RESULTS)/metal_plan.stamp
 	@echo "metal step plan"
 	@$(PYTHON) scripts/spare_fix_plan.py --netlist $(METAL_START).v --def $(METAL_START).def \
 	  --liberty $(flow_platform)/lib/NLDM --output $(@D)/counter_fix.rst --patch $@.new \
+	  $(addprefix --hold-at-d ,$(METAL_HOLD_AT_D)) \
 	  > $(METAL_RESULTS)/logs/plan.log 2>&1 || (tail -n 20 $(METAL_RESULTS)/logs/plan.log; exit 1)
 	@diff metal/counter_fix.json $@.new || (echo "FAIL: metal/counter_fix.json is not the patch of this layout"; exit 1)
 	@mv $@.new $@

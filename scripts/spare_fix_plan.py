@@ -38,8 +38,14 @@ GATES = {
     "or2": (("A", "B"), lambda a, b: a | b),
     "and4": (("A", "B", "C", "D"), lambda a, b, c, d: a & b & c & d),
     "or4": (("A", "B", "C", "D"), lambda a, b, c, d: a | b | c | d),
+    "hold": (("D", "H"), lambda d, h: d | h),
 }
 GATE_OUTPUT = "Y"
+
+# A hold gate ORs the hold signal into one bit's D: inputs 0 (the old D) and 1 (hold) on the
+# pins of each spare type that can take it; an AO21x1 takes hold on both inputs of its AND.
+# The OR4x1 are left to the detect trees, which need 21 of the 25 near the counters.
+HOLD_PINS = {"or2": (("A", 0), ("B", 1)), "ao21": (("A1", 1), ("A2", 1), ("B", 0))}
 
 
 class PlanError(Exception):
@@ -111,7 +117,20 @@ def read_liberty(directory):
 
 
 def check_gate_functions(cells):
+    for kind, pin_map in HOLD_PINS.items():
+        cell = cells.get(SPARE_MASTERS[kind])
+        if cell is None or GATE_OUTPUT not in cell.compiled:
+            raise PlanError(f"Liberty has no {SPARE_MASTERS[kind]} with output {GATE_OUTPUT}")
+        for row in range(4):
+            inputs = (-(row & 1), -((row >> 1) & 1))
+            values = {pin: 0 for pin in cell.inputs()}
+            values.update({pin: inputs[index] for pin, index in pin_map})
+            if eval(cell.compiled[GATE_OUTPUT], {}, {"v": values}) & 1 != (inputs[0] | inputs[1]) & 1:
+                raise PlanError(f"Liberty function of {cell.name} with its unused inputs low is not the OR "
+                                "that a hold gate needs")
     for kind, (pins, function) in GATES.items():
+        if kind == "hold":
+            continue
         cell = cells.get(SPARE_MASTERS[kind])
         if cell is None or GATE_OUTPUT not in cell.compiled or sorted(cell.inputs()) != sorted(pins):
             raise PlanError(f"Liberty has no {SPARE_MASTERS[kind]} with pins {', '.join(pins)} and {GATE_OUTPUT}")
@@ -409,6 +428,7 @@ class Counter:
         self.reset = None         # (net, value at which every D is 0)
         self.cut = []
         self.alternatives = []
+        self.hold_at_d = False    # held by a gate at each D pin instead of a cut in the enable
 
 
 class Cut:
@@ -682,12 +702,39 @@ class Gate:
 COMBINE = {(True, 0): "or2", (True, 1): "nor2", (False, 0): "nand2", (False, 1): "and2"}
 
 
+def spare_kind(name):
+    return SPARE_NAME.match(name).group(2)
+
+
+def kinds_for(kind):
+    """Spare types that can take a gate of this kind."""
+    return list(HOLD_PINS) if kind == "hold" else [kind]
+
+
+def gate_pins(gate):
+    """(spare pin, source) of each input pin that the gate uses."""
+    if gate.kind == "hold":
+        return [(pin, gate.inputs[index]) for pin, index in HOLD_PINS[spare_kind(gate.spare)]]
+    return list(zip(GATES[gate.kind][0], gate.inputs))
+
+
+def gate_master(gate):
+    return SPARE_MASTERS[spare_kind(gate.spare)] if gate.spare else SPARE_MASTERS[gate.kind]
+
+
 def new_net(counter, suffix):
     return f"{HIERARCHY}.{counter.register}_{suffix}"
 
 
-def build_detect(counter, halves):
+def build_detect(counter, halves, netlist=None):
     """Gates of one counter; halves gives the first-level type of bits 15:0 and of bits 31:16."""
+    if counter.hold_at_d:
+        return build_hold(counter, netlist)
+    gates, second = detect_levels(counter, halves)
+    return gates + enable_gates(counter, second)
+
+
+def detect_levels(counter, halves):
     gates = []
     second = []
     for half, kind in enumerate(halves):
@@ -710,7 +757,11 @@ def build_detect(counter, halves):
         gate.side = side
         gates.append(gate)
         second.append(gate)
+    return gates, second
 
+
+def enable_gates(counter, second):
+    gates = []
     # the enable gate takes "not full" (AND2) on an active-high cut and "full" (OR2) on an active-low one
     needed = sorted({cut.inactive for cut in counter.cut})
     target = needed[0]
@@ -748,7 +799,78 @@ def build_detect(counter, halves):
     return gates
 
 
+HOLD_GROUPS = 4
+
+
+def build_hold(counter, netlist):
+    """Gates that hold a counter at all ones by ORing "hold" into each of its D pins.
+
+    hold = enable and full and not reset. An OR4 takes the enable's low form, the two halves'
+    "not full" and the reset's high form, and is low only to hold; inverters give hold to the
+    bits in groups. The enable and the increment logic stay as they are, so the detect tree
+    stays off the counter's own paths, which in a counter whose enable is the carry-in of its
+    increment run through the whole carry chain.
+    """
+    if len(counter.cut) != 1:
+        raise PlanError(f"{counter.label}: a hold at the D pins needs one enable net, and the plan found "
+                        f"{len(counter.cut)}")
+    gates, second = detect_levels(counter, ("or4", "or4"))
+    cut = counter.cut[0]
+
+    def source(net):
+        driver = netlist.drivers.get(net)
+        return Source(net, driver[0] if driver and driver[0] else None)
+
+    def low_form(net, active):
+        """The net itself if it is low when active, or the input of the inverter that drives it."""
+        if active == 0:
+            return source(net), []
+        driver = netlist.drivers.get(net)
+        instance = netlist.instances.get(driver[0]) if driver and driver[0] else None
+        if instance is not None and len(instance.cell.compiled) == 1 and len(instance.cell.inputs()) == 1:
+            pin = instance.cell.inputs()[0]
+            code = next(iter(instance.cell.compiled.values()))
+            if (eval(code, {}, {"v": {pin: -1}}) & 1, eval(code, {}, {"v": {pin: 0}}) & 1) == (0, 1):
+                return source(instance.pins[pin]), []
+        inverter = Gate(counter, f"{net} inverted", "inv", [source(net)], new_net(counter, f"{net.strip('_')}_n"))
+        return inverter, [inverter]
+
+    enable_low, added = low_form(cut.net, 0 if cut.inactive == 1 else 1)
+    gates.extend(added)
+    reset_net, reset_value = counter.reset
+    if reset_value == 1:
+        reset_high = source(reset_net)
+    else:
+        reset_high = Gate(counter, "reset inverted", "inv", [source(reset_net)], new_net(counter, "reset"))
+        gates.append(reset_high)
+    low, high = second
+    keep = Gate(counter, "not hold", "or4", [enable_low, low, high, reset_high], new_net(counter, "not_hold"))
+    gates.append(keep)
+    size = WIDTH // HOLD_GROUPS
+    holds = []
+    for group in range(HOLD_GROUPS):
+        gate = Gate(counter, f"hold {group * size + size - 1}:{group * size}", "inv", [keep],
+                    new_net(counter, f"hold_{group}"))
+        gates.append(gate)
+        holds.append(gate)
+    for bit, net in enumerate(counter.d):
+        driver = netlist.drivers.get(net)
+        if not driver or not driver[0]:
+            raise PlanError(f"{counter.label}: the D net {net} of bit {bit} has no cell driver")
+        loads = [tuple(load) for load in netlist.loads.get(net, [])]
+        if loads != [(counter.flops[bit], "D")]:
+            raise PlanError(f"{counter.label}: the D net {net} of bit {bit} has other loads than the flop")
+        hold_cut = Cut(net, None, list(loads), True, driver, list(loads))
+        gate = Gate(counter, f"hold bit {bit}", "hold",
+                    [Source(new_net(counter, f"d_{bit}_in"), driver[0]), holds[bit // size]], net)
+        gate.cut = hold_cut
+        gates.append(gate)
+    return gates
+
+
 def structures(counter):
+    if counter.hold_at_d:
+        return [("or4", "or4")]
     ready = [all(counter.true_bits[bit] for bit in range(half * 16, half * 16 + 16)) for half in (0, 1)]
     options = [("or4", "or4")]
     if ready[0]:
@@ -795,10 +917,27 @@ def objective(layout, gates):
     return (round(max(values), 3), round(sum(values), 3))
 
 
+def assign_holds(layout, gates, free):
+    """Hold gates from the top bit down, each on the unused OR-type spare nearest to its
+    bit's old D driver and flop: an increment's carry reaches the upper bits last, so their D
+    paths have the least slack to spend on the detour through the gate."""
+    holds = sorted((gate for gate in gates if gate.kind == "hold"), key=lambda gate: -int(gate.role.split()[-1]))
+    for gate in holds:
+        ends = [place_of(layout, gate.cut.driver[0])] + [place_of(layout, name) for name, _ in gate.cut.gated_pins()]
+        names = [name for kind in kinds_for(gate.kind) for name in free.get(kind, [])]
+        if not names:
+            raise PlanError(f"no unused OR-type spare is left for {gate.counter.label} {gate.role}")
+        name = min(names, key=lambda name: (sum(distance(layout.components[name][1], end) for end in ends), name))
+        gate.spare = name
+        free[spare_kind(name)].remove(name)
+    return holds
+
+
 def assign(layout, gates, spares):
     """Nearest unused spare for each ready gate, smallest reach first, then moves and swaps."""
     free = {kind: list(names) for kind, names in spares.items()}
-    waiting = list(gates)
+    # hold gates come last, from the spares that the detect trees and enable gates leave
+    waiting = [gate for gate in gates if gate.kind != "hold"]
     while waiting:
         best = None
         for gate in waiting:
@@ -807,41 +946,49 @@ def assign(layout, gates, spares):
             ends = [source_place(layout, source) for source in gate.inputs]
             if gate.cut:
                 ends += [place_of(layout, name) for name, _ in gate.cut.gated_pins()]
+            # loads placed already, as the hold gates are
+            ends += [layout.components[load.spare][1] for load in gate.loads if load.spare]
             ends = [end for end in ends if end is not None]
-            for name in free.get(gate.kind, []):
+            for name in [name for kind in kinds_for(gate.kind) for name in free.get(kind, [])]:
                 place = layout.components[name][1]
                 reach = [distance(place, end) for end in ends] or [0]
                 cost = (max(reach), sum(reach), name)
                 if best is None or cost < best[0]:
                     best = (cost, gate, name)
         if best is None:
-            gate = next(gate for gate in waiting if not free.get(gate.kind))
-            raise PlanError(f"no unused {gate.kind} spare ({SPARE_MASTERS[gate.kind]}) is left for "
-                            f"{gate.counter.label} {gate.role}; the DEF has {len(spares.get(gate.kind, []))}")
+            gate = next(gate for gate in waiting if not any(free.get(kind) for kind in kinds_for(gate.kind)))
+            raise PlanError(f"no unused {gate.kind} spare ({SPARE_MASTERS.get(gate.kind, 'OR type')}) is left for "
+                            f"{gate.counter.label} {gate.role}; the DEF has "
+                            f"{sum(len(spares.get(kind, [])) for kind in kinds_for(gate.kind))}")
         _, gate, name = best
         gate.spare = name
-        free[gate.kind].remove(name)
+        free[spare_kind(name)].remove(name)
         waiting.remove(gate)
-    improve(layout, gates, free)
+    fixed = assign_holds(layout, gates, free)
+    improve(layout, gates, free, fixed)
 
 
-def improve(layout, gates, free):
+def improve(layout, gates, free, fixed=()):
     current = objective(layout, gates)
     for _ in range(20):
         better = False
         for gate in gates:
-            for name in list(free[gate.kind]):
+            if gate in fixed:
+                continue
+            for name in [name for kind in kinds_for(gate.kind) for name in free.get(kind, [])]:
+                if name not in free.get(spare_kind(name), []):
+                    continue
                 previous = gate.spare
                 gate.spare = name
                 trial = objective(layout, gates)
                 if trial < current:
-                    free[gate.kind].remove(name)
-                    free[gate.kind].append(previous)
+                    free[spare_kind(name)].remove(name)
+                    free[spare_kind(previous)].append(previous)
                     current, better = trial, True
                 else:
                     gate.spare = previous
             for other in gates:
-                if other is gate or other.kind != gate.kind:
+                if other is gate or other.kind != gate.kind or other in fixed:
                     continue
                 gate.spare, other.spare = other.spare, gate.spare
                 trial = objective(layout, gates)
@@ -936,7 +1083,9 @@ def verify(netlist, counter, gates, patterns):
         values = true_bits.run(dict(values))
         numbers = counts[counter.register]
         full = lanes_of(numbers, lambda number: number == FULL)
-        free = {cut.net: rng.getrandbits(LANES) for cut in counter.cut}
+        # a cut net is free, as its driver's side of the cut; a counter held at its D pins keeps
+        # its enable logic whole
+        free = {} if counter.hold_at_d else {cut.net: rng.getrandbits(LANES) for cut in counter.cut}
         reference = counter.cone.run(dict(values), dict(free))
         signals = {}
         for gate in gates:
@@ -945,15 +1094,21 @@ def verify(netlist, counter, gates, patterns):
                 if isinstance(source, Gate):
                     inputs.append(signals[source.output])
                 elif gate.cut and index == 0:
-                    inputs.append(free[gate.cut.net])
+                    inputs.append(reference[gate.cut.net] if gate.kind == "hold" else free[gate.cut.net])
                 else:
-                    inputs.append(values[source.net])
+                    inputs.append(reference[source.net] if counter.hold_at_d else values[source.net])
             signals[gate.output] = GATES[gate.kind][1](*inputs) & MASK
         pin_force = {}
         for gate in gates:
-            if gate.cut:
+            if gate.cut and gate.kind != "hold":
                 pin_force.update({pin: signals[gate.output] for pin in gate.cut.gated_pins()})
         result = counter.cone.run(dict(values), dict(free), pin_force)
+        if counter.hold_at_d:
+            # each D is its hold gate's output, whose first input is the old D logic
+            result = dict(result)
+            for gate in gates:
+                if gate.kind == "hold":
+                    result[gate.output] = signals[gate.output]
         reset_net, reset_value = counter.reset
         in_reset = reference[reset_net] if reset_value else ~reference[reset_net] & MASK
         hold = full & ~in_reset & MASK
@@ -971,13 +1126,13 @@ def verify(netlist, counter, gates, patterns):
 
 
 # CHOICE OF STRUCTURE
-def plan_all(layout, counters, spares):
+def plan_all(layout, counters, spares, netlist=None):
     """Every combination of first levels; the fewest cells, then the shortest reach, then the total wins."""
     results = {}
     failures = []
     for first in structures(counters[0]):
         for second in structures(counters[1]):
-            gates = build_detect(counters[0], first) + build_detect(counters[1], second)
+            gates = build_detect(counters[0], first, netlist) + build_detect(counters[1], second, netlist)
             try:
                 assign(layout, gates, spares)
             except PlanError as error:
@@ -1084,6 +1239,12 @@ class Plan:
 
 
 def describe_cut(plan, counter):
+    if counter.hold_at_d:
+        cut = counter.cut[0]
+        return (f"``{counter.label}`` is held at its D pins: the enable {literal(cut.net)} stays as it is, "
+                "and a gate at each flop ORs \"hold\" (enable, full and not reset) into the bit's D net, "
+                "which is cut at its driver. The detect tree then lies on no path through the counter's "
+                "own enable logic.")
     sentences = []
     flop = plan.netlist.instances[counter.flops[0]]
     if set(flop.cell.inputs()) <= {"CLK", "D", "SE", "SI"}:
@@ -1193,7 +1354,7 @@ def render(plan):
             loads = cut or [distance(place, plan.layout.components[load.spare][1]) for load in gate.loads]
             sources = ", ".join(literal(source.output if isinstance(source, Gate) else source.net)
                                 for source in gate.inputs)
-            rows.append([gate.role, SPARE_MASTERS[gate.kind], literal(gate.spare),
+            rows.append([gate.role, gate_master(gate), literal(gate.spare),
                          f"{um(place[0])}, {um(place[1])}", sources, literal(gate.output),
                          um(max(inputs)) if inputs else "", um(max(loads)) if loads else ""])
         lines.extend(table(["Gate", "Type", "Spare", "Place (um)", "Inputs", "Output",
@@ -1212,7 +1373,7 @@ def render(plan):
                 for name, pin in cut.moved:
                     rows.append([literal(f"{name}/{pin}"), literal(cut.net), literal(gate.output), "cut at the load"])
         for gate in own:
-            for pin, source in zip(GATES[gate.kind][0], gate.inputs):
+            for pin, source in gate_pins(gate):
                 now = plan.spare_pins.get((gate.spare, pin))
                 rows.append([literal(f"{gate.spare}/{pin}"), literal(now) if now else "open",
                              literal(source.output if isinstance(source, Gate) else source.net),
@@ -1224,8 +1385,8 @@ def render(plan):
 
     heading(lines, "Totals", "-")
     rows = []
-    for kind in sorted({gate.kind for gate in plan.gates}):
-        taken = [gate for gate in plan.gates if gate.kind == kind]
+    for kind in sorted({spare_kind(gate.spare) for gate in plan.gates}):
+        taken = [gate for gate in plan.gates if spare_kind(gate.spare) == kind]
         rows.append([SPARE_MASTERS[kind]] + [len([gate for gate in taken if gate.counter is counter])
                                              for counter in plan.counters]
                     + [len(taken), len(plan.free.get(kind, []))])
@@ -1283,16 +1444,25 @@ def make_plan(arguments):
     for counter in counters:
         find_reset(counter, patterns)
         find_cut(netlist, counter, patterns)
+        counter.hold_at_d = counter.label in (arguments.hold_at_d or [])
 
     wanted = {cut.net for counter in counters for cut in counter.cut}
     wanted.update(net for counter in counters for net in detect_nets(counter))
+    for counter in counters:
+        if counter.hold_at_d:
+            wanted.update(counter.d)
+            wanted.add(counter.reset[0])
+            for cut in counter.cut:
+                driver = netlist.drivers.get(cut.net)
+                if driver and driver[0]:
+                    wanted.update(net for net in netlist.instances[driver[0]].pins.values())
     plan.layout = layout = read_def(arguments.layout, wanted)
     check_layout(netlist, layout, counters)
     spares = read_spares(layout)
     plan.spare_pins, plan.ties, used = spare_connections(layout)
     plan.free = {kind: sorted(name for name in names if name not in used) for kind, names in spares.items()}
 
-    best, results = plan_all(layout, counters, plan.free)
+    best, results = plan_all(layout, counters, plan.free, netlist)
     plan.gates = results[best][3]
     if len({gate.spare for gate in plan.gates}) != len(plan.gates):
         raise PlanError("a spare is assigned twice")
@@ -1325,7 +1495,7 @@ def patch_data(plan):
                             f"{gate.cut.net} is cut at its load pins")
         match = SPARE_NAME.match(gate.spare)
         pins = {}
-        for pin, source in zip(GATES[gate.kind][0], gate.inputs):
+        for pin, source in gate_pins(gate):
             if isinstance(source, Gate):
                 net = fix_net(source.output)
             elif gate.cut and source is gate.inputs[0]:
@@ -1345,11 +1515,12 @@ def patch_data(plan):
                              "new_driver": [gate.spare, GATE_OUTPUT]})
         else:
             new_nets.setdefault(output, []).insert(0, [gate.spare, GATE_OUTPUT])
-        tie_nets = {plan.spare_pins.get((gate.spare, pin)) for pin in GATES[gate.kind][0]}
+        used_pins = list(dict.fromkeys(pin for pin, _ in gate_pins(gate)))
+        tie_nets = {plan.spare_pins.get((gate.spare, pin)) for pin in used_pins}
         if len(tie_nets) != 1 or None in tie_nets or next(iter(tie_nets)) not in plan.ties:
             raise PlanError(f"{gate.spare}: its inputs are not all on one tie net in the DEF")
         tie = next(iter(tie_nets))
-        ties.setdefault(tie, []).extend([gate.spare, pin] for pin in GATES[gate.kind][0])
+        ties.setdefault(tie, []).extend([gate.spare, pin] for pin in used_pins)
         cells.append({"instance": gate.spare, "master": plan.layout.components[gate.spare][0],
                       "cluster": match.group(1), "tie_net": tie, "counter": gate.counter.label,
                       "gate": gate.role, "pins": pins})
@@ -1374,6 +1545,9 @@ def main(argv=None):
     parser.add_argument("--def", dest="layout", default=str(ROOT / DEF), help="final DEF of release 1.2")
     parser.add_argument("--output", default=str(ROOT / OUTPUT))
     parser.add_argument("--patch", help="also write the fix as a machine-readable patch (JSON)")
+    parser.add_argument("--hold-at-d", action="append", metavar="COUNTER",
+                        help="hold this counter (FRAMING_ERRORS or CONFIG_ERRORS) by a gate at each D pin "
+                             "instead of a cut in its enable")
     flow_home = os.environ.get("FLOW_HOME", "")
     parser.add_argument("--liberty", default=f"{flow_home}/platforms/asap7/lib/NLDM" if flow_home else "",
                         help="folder of the ASAP7 NLDM Liberty files")

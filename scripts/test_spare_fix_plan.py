@@ -121,7 +121,7 @@ def def_escaped(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
 
-def write_layout(instances, path):
+def write_layout(instances, path, clusters=12):
     components = [(master, name, place) for master, name, _, place in instances]
     nets = {}
     for _, name, pins, _ in instances:
@@ -135,7 +135,7 @@ def write_layout(instances, path):
            ("ao21", "AO21x1", ("A1", "A2", "B"), 1), ("xor2", "XOR2x1", ("A", "B"), 1),
            ("and4", "AND4x1", ("A", "B", "C", "D"), 2), ("or4", "OR4x1", ("A", "B", "C", "D"), 2),
            ("sdfh", "SDFHx1", ("CLK", "D", "SE", "SI"), 1)]
-    for cluster in range(12):
+    for cluster in range(clusters):
         x0, y0 = 6.0 + (cluster % 4) * 16.0, 3.0 + (cluster // 4) * 5.0
         tie = f"spare_c{cluster}_tie"
         members = [(f"spare_c{cluster}_tielo", "TIELOx1", ("L",))]
@@ -191,11 +191,61 @@ def missing_flop(text):
                      if not line.strip().startswith("- u_control.framing_errors\\[5\\]$"))
 
 
-def run(netlist, layout, output):
+def shared_d(instances):
+    instances.append(("BUFx2" + CELL, "fe_probe", {"A": "fe_d_12", "Y": "fe_probe_y"}, (20.0, 14.0)))
+    return instances
+
+
+def run(netlist, layout, output, *options):
     errors = io.StringIO()
     with contextlib.redirect_stdout(io.StringIO()), contextlib.redirect_stderr(errors):
-        status = spare_fix_plan.main(["--netlist", str(netlist), "--def", str(layout), "--output", str(output)])
+        status = spare_fix_plan.main(["--netlist", str(netlist), "--def", str(layout), "--output", str(output),
+                                      *options])
     return status, errors.getvalue().strip()
+
+
+def hold_cases(folder):
+    """FRAMING_ERRORS held at its D pins: a layout with enough OR-type spares passes, and the
+    generator refuses too few spares, a D net with another load and a hold gate that ANDs."""
+    failures = 0
+    hold = ["--hold-at-d", "FRAMING_ERRORS"]
+    instances = build()
+    write_netlist(instances, folder / "hold.v")
+    write_layout(instances, folder / "hold.def", clusters=24)
+    output, patch = folder / "hold.rst", folder / "hold.json"
+    status, message = run(folder / "hold.v", folder / "hold.def", output, *hold, "--patch", str(patch))
+    text = output.read_text() if output.exists() else ""
+    cuts = patch.read_text().count('"kind": "cut"') if patch.exists() else 0
+    good = status == 0 and "is held at its D pins" in text and cuts == 33
+    print(f"{'pass' if good else 'FAIL'}: FRAMING_ERRORS held at its D pins, 32 D nets and the "
+          f"CONFIG_ERRORS enable cut ({cuts} cut nets; {message or 'no error'})")
+    failures += not good
+
+    cases = [("12 clusters, 24 OR-type spares for 32 bits", NETLIST, LAYOUT, "no unused OR-type spare")]
+    instances = shared_d(build())
+    write_netlist(instances, folder / "shared_d.v")
+    write_layout(instances, folder / "shared_d.def", clusters=24)
+    cases.append(("a D net that also drives a buffer", folder / "shared_d.v", folder / "shared_d.def",
+                  "has other loads than the flop"))
+    for name, netlist, layout, expected in cases:
+        output = folder / "hold_broken.rst"
+        output.unlink(missing_ok=True)
+        status, message = run(netlist, layout, output, *hold)
+        good = status == 1 and expected in message and not output.exists()
+        print(f"{'pass' if good else 'FAIL'}: hold at D with {name} fails ({message or 'no error'})")
+        failures += not good
+
+    pins, function = spare_fix_plan.GATES["hold"]
+    spare_fix_plan.GATES["hold"] = (pins, lambda d, h: d & h)
+    try:
+        output = folder / "hold_and.rst"
+        status, message = run(folder / "hold.v", folder / "hold.def", output, *hold)
+    finally:
+        spare_fix_plan.GATES["hold"] = (pins, function)
+    good = status == 1 and "with the planned gates bit" in message and not output.exists()
+    print(f"{'pass' if good else 'FAIL'}: a hold gate that ANDs fails the simulation ({message or 'no error'})")
+    failures += not good
+    return failures, 4
 
 
 def main():
@@ -266,7 +316,10 @@ def main():
             good = status == 1 and expected_message in message and not output.exists()
             print(f"{'pass' if good else 'FAIL'}: {name} fails ({message or 'no error'})")
             failures += not good
-    print(f"{failures} of {3 + len(broken)} cases failed" if failures else f"all {3 + len(broken)} cases pass")
+        hold_failures, hold_count = hold_cases(folder)
+        failures += hold_failures
+    total = 3 + len(broken) + hold_count
+    print(f"{failures} of {total} cases failed" if failures else f"all {total} cases pass")
     return 1 if failures else 0
 
 

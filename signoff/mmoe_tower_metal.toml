@@ -79,7 +79,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch's nets: 24 new, 64 counter bits branched, 2 cut and the tie nets of 11 clusters
+# The patch's nets: 59 new, 66 branched (64 counter bits, the FRAMING_ERRORS enable and the reset),
+# 33 cut (32 FRAMING_ERRORS D nets and the CONFIG_ERRORS enable) and the tie nets of 17 clusters
 [[goal]]
 figure = "nets_rerouted"
-max = 101
+max = 175
