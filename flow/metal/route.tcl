@@ -11,7 +11,7 @@ set kinds [dict create]
 set held_pins [dict create]
 set taps [dict create]
 foreach line [read_lines $::env(METAL_ROUTE_LIST)] {
-  set words [split $line " "]
+  set words [regexp -all -inline {\S+} $line]
   set name [lindex $words 0]
   dict set kinds $name [lindex $words 1]
   set rest [lrange $words 2 end]
