@@ -318,3 +318,90 @@ against the plan, and the plan was changed.
      - Spares are drawn from the cells the flow may use, and the router's
        pin access is checked for every spare pin, outputs included.
      - pin access report of the 1.2 layout stage (``make spare-flow``)
+
+Review of the release 1.2.1 plan (saturating error counters in metal)
+---------------------------------------------------------------------
+
+The plan of release 1.2.1, ``FRAMING_ERRORS`` and ``CONFIG_ERRORS``
+stopping at 0xFFFFFFFF as a metal-only fix on the 1.2 base, was reviewed in
+the same way against the 1.2 documents, the layout flow and the sign-off's
+notes, and added cases F1 to F4. Each case held against the plan, and the
+plan was changed. None of the cases covered the timing of the
+``FRAMING_ERRORS`` fix, whose enable is the carry-in of the counter's
+increment; the plan was changed again for it, and its route is open
+(specification, section Saturating error counters). The runs below are
+those of the first plan's layout (runs metal-09 and signoff-metal-probe-01)
+unless they name the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan preset each counter near 0xFFFFFFFF by a hierarchical
+       write in the sign-off bench, which the sign-off's design check
+       refuses and whose gate-level runs cannot follow (the counter is 32
+       scan flops with other names there); 2^32 errors through the ports
+       do not fit in a run.
+     - high
+     - The sign-off bench checks counting and the clear at reset through
+       the ports. The top of the count is the project's own test: a unit
+       test of the 1.2.1 ``control_regs`` with a preset, covered by the
+       project's mutant run, and a gate-level case that loads both counters
+       near the top through the scan chains, makes errors at the ports and
+       unloads them.
+     - ``make metal-unit`` and ``make metal-unit-mutants`` (10 of 10
+       mutants fail the test); ``make metal-counter-case-base`` (the case
+       fails on the 1.2 netlist, where both counters wrap); the case on the
+       routed netlist of run metal-09 and on the 1.2 netlist with the
+       second plan's patch connected (``make metal-counter-case-plan``),
+       both stopping at 0xFFFFFFFF; sign-off groups design, bench, coverage
+       and mutants on the 1.2.1 RTL
+   * - F2
+     - 1.2's tie nets run through the spare pins, so taking out a used
+       pin's stub cuts off the tie pins behind it, and a cut net with 19
+       loads that branches at its old driver's pin splits or keeps two
+       drivers.
+     - high
+     - Each used cluster's tie net is routed again whole with 1.2's
+       spacing rule and keep-outs; a cut net loses every M1 to M3 shape
+       and via on its old driver's pin, and the enable gate is routed to
+       each piece left; the stage stops on an open or a short before the
+       splice.
+     - route and splice of run metal-09 (0 violations; no open or short
+       among 10,767 new shapes); sign-off of the same layout (run
+       signoff-metal-probe-01): lvs passed, and routing found one V2 cut
+       of a branch too close to a cut of its own held wiring, which the
+       route step now counts; the second plan's route is open (run
+       metal-10)
+   * - F3
+     - 1.2's ``axi_clk`` to ``clk`` setup at SS is +27.8 ps, at the chip's
+       bar, the guard list skipped paths between clocks, and the
+       ``CONFIG_ERRORS`` enable carries the AXI request, so its new gate
+       lies on a crossing path.
+     - medium
+     - The crossing stays at or above 27.8 ps with no allowance; the nets
+       of the 20 worst crossing paths each way join the guard list, with
+       keep-outs along their whole length; the enable path is timed against
+       the crossing bar before the splice.
+     - final step of run metal-09 (``CONFIG_ERRORS`` enable +59.0 ps at SS
+       on the flow's parasitics; worst ``axi_clk`` to ``clk`` +16.92 ps
+       against 1.2's +16.96 ps there, and hold at FF +34.43 against
+       +34.44 ps); not yet measured on a layout that signs off
+   * - F4
+     - The scratch session routes whole nets and the splice replaced a
+       net's whole DEF statement, so a counter bit's net would get no
+       branch or be routed again whole on M1 to M3, losing its wiring on
+       M4 and above.
+     - medium
+     - Each branch is routed as a temporary two-pin net while the
+       parent's 1.2 wiring is held, then appended to the parent's wiring,
+       whose 1.2 segments stay byte for byte.
+     - splice of run metal-09; frozen layers M4 to M9 and V3 to V8 (0
+       changes) and the nets-rerouted goal (101 of 101) of run
+       signoff-metal-probe-01

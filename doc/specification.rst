@@ -685,6 +685,142 @@ counter, and no timing analysis, routing or formal check was run on it.
 ``make spare-fix-plan`` checks that the record is what the plan gives on the
 1.2 layout.
 
+Saturating error counters (release 1.2.1)
+-----------------------------------------
+
+Release 1.2.1 makes ``FRAMING_ERRORS`` and ``CONFIG_ERRORS`` stop at
+0xFFFFFFFF instead of wrapping: while a counter holds all ones an error
+leaves it there, below that it counts as before, and reset clears it. The
+change is to be made in metal and vias only, from the spare cells of 1.2,
+with no cell added, removed, moved or resized. The RTL, bench and interface
+changes are patches in ``metal/``, applied after those of release 1.1 to a
+copy under ``build/metal/src``; the model has no such counters. The level is
+``mmoe_tower_metal`` (``signoff/mmoe_tower_metal.toml``), whose ``files.synth``
+is the 1.2.1 RTL synthesized (``make metal-synth``).
+
+Status: the function passes its tests, but no 1.2.1 layout meets both
+setup and the router's rules yet, so 1.2.1 is not signed off (Timing and
+Route, below, and the record "Release 1.2.1: metal fix stage on the 1.2
+layout").
+
+Patch
+~~~~~
+
+The paper plan of 1.2 (section Sizing case) is made again from the 1.2
+final netlist and DEF by ``scripts/spare_fix_plan.py``, which also writes it
+as a machine-readable patch, ``metal/counter_fix.json``: cells with their
+pins, and nets as new (named ``mfix_*``), branched (an existing net that
+gains a spare input), cut (a net whose driver now drives only a gate of the
+fix, which drives the old net) or tie (a used cluster's tie net, which
+loses the pins that the fix takes). ``make metal-plan`` fails if the
+committed patch is not what the generator gives on the 1.2 layout. The
+generator simulates each counter's logic with the planned gates on 16,384
+patterns.
+
+Detect trees: for each counter, eight OR4x1 take the ``QN`` nets of four
+bits each and are low when their four bits are all ones, and an OR4x1
+joins each half (bits 15:0 and 31:16).
+
+``CONFIG_ERRORS`` is held at its enable. The net ``_034957_`` (active low,
+19 loads, driven by the OR4x2 ``_075118_``) is cut at its driver; a NOR2x1
+gives "full" from the two halves, and an OR2x2 (``spare_c10_or2_0``) ORs it
+into the enable.
+
+``FRAMING_ERRORS`` is held at its D pins. Its enable ``_017346_`` is the
+carry-in of the counter's increment (Timing), so it stays as it is. An
+OR4x1 takes the enable's low form (``_007907_``, the input of the
+enable's inverter ``_058741_``), the two halves' "not full" and the reset
+``_007885_``, and is low only to hold; four INVx1 give "hold" to eight
+bits each; and at each flop an OR2x2 or AO21x1 (with "hold" on both inputs
+of its AND) ORs "hold" into the bit's D net, which is cut at its driver.
+While the counter holds all ones every D is then 1, the value that it
+holds, and reset still clears it. The hold gates take the nearest unused
+OR2x2 or AO21x1 from bit 31 down, after the detect trees and the
+``CONFIG_ERRORS`` gates have their spares, since the increment's carry
+reaches the upper bits last.
+
+The patch takes 59 spares in 17 clusters: 21 OR4x1, 17 AO21x1, 16 OR2x2,
+4 INVx1 and 1 NOR2x1, and names 175 nets: 59 new, 66 branched (the 64
+counter bits' ``QN`` nets, ``_007907_`` and ``_007885_``), 33 cut (the 32
+D nets of ``FRAMING_ERRORS`` and ``_034957_``) and 17 tie nets. The
+spare table of the hand-off set is to mark each used cell with its gate.
+
+Timing
+~~~~~~
+
+The fix paths inside ``clk`` are to have at least +100 ps of setup at SS,
+and the ``axi_clk`` to ``clk`` paths through the ``CONFIG_ERRORS`` enable at
+least 27.8 ps.
+
+The first plan held ``FRAMING_ERRORS`` at its enable too, with an AND2x2
+on ``_017346_``. That enable is the carry-in of the counter's increment:
+in 1.2 it arrives 157 ps after the clock edge at its flop and passes
+through a ripple of 18 gates, 577 ps, into bit 31, with +109.9 ps of
+setup. The detect tree starts at the flops' ``QN``, about 145 ps after the
+same edge, and needs three levels and the enable gate, so even with no
+wire it adds about 130 ps to that path. On the routed layout of that plan
+(run metal-09, flow's parasitics):
+
+===============================================  ===========  ========
+Path, setup at SS                                1.2.1        Bar
+===============================================  ===========  ========
+Through the ``FRAMING_ERRORS`` enable fix        -218.8 ps    +100 ps
+The same with the fix's wires at zero length     -18.6 ps     +100 ps
+Through the ``CONFIG_ERRORS`` fix, inside clk    +92.7 ps     +100 ps
+``CONFIG_ERRORS`` enable, ``axi_clk`` to clk     +59.0 ps     +27.8 ps
+Worst ``axi_clk`` to ``clk`` (1.2: +16.96 ps)    +16.92 ps    1.2's
+===============================================  ===========  ========
+
+A detect tree of no delay at all would still leave that path at about
++65 ps. The generator's only other cut in that enable, ``_007907_``, is
+one gate earlier on the same path. Holding the bits at their D pins keeps
+the tree off the carry chain: with 1.2's parasitics, in which the fix's
+wires have no length, the worst fix path is then +72.7 ps into bit 31,
+where 1.2 has +101.3 ps, since the hold gate sits on bit 31's own path.
+No fix in metal can leave that path at +100 ps, so the +100 ps bar is
+listed as open (``signoff/pending``).
+
+Route
+~~~~~
+
+``make metal-flow`` (``flow/metal.mk``) starts from the 1.2 final database
+and saves a result per step:
+
+#. Plan: the patch, checked against the committed one.
+#. Guard: the nets of the paths that the hand-off views carry and of the 20
+   worst register paths of each clock, as in 1.2, and the nets of the 20
+   worst ``axi_clk`` to ``clk`` and ``clk`` to ``axi_clk`` paths for setup
+   and for hold (3,798 nets, 187 of them on crossing paths).
+#. Route, in a scratch session read from the 1.2 final DEF
+   (``flow/metal_prepare.py``, ``flow/metal_keepout.py``,
+   ``flow/metal/route.tcl``). Every net that the patch does not name is
+   held as fixed special wiring. A cut net loses every M1 to M3 shape and
+   via on its old driver's pin, and the new driver is routed to each piece
+   that remains. A branched net's 1.2 wiring is held on a net of its own,
+   and its branch is a temporary two-pin net from a piece of that wiring
+   (or, for seven nets, from the net's pin nearest the spare) to the spare
+   input. New nets and the used clusters' tie nets are routed whole, the
+   tie nets with 1.2's spacing rule. Keep-outs block the tracks beside held
+   clock wires and guarded nets near the fix, and beside the crossing nets
+   along their whole length. Routing is on M1 to M3 only; the global route
+   must end with 0 overflow and the detailed route with 0 violations, after
+   at most 8 rounds in which the fix nets left with a violation are routed
+   again alone. Metal of a branch against its own held wiring is one shape
+   after the splice; any other violation counts.
+#. Splice (``flow/metal_splice.py``): the routed wiring goes into the 1.2
+   DEF, a branch is appended to its net's 1.2 wiring, which stays byte for
+   byte, and the step stops on an open or a short.
+#. Final (``flow/metal/final.tcl``): extraction and timing of the spliced
+   layout against the bars above, before the final database is written.
+
+The enable plan of ``FRAMING_ERRORS`` routed with 0 violations as the
+route step then counted them (run metal-08); its sign-off, run on a copy made by hand, passed the frozen
+layers, LVS, equivalence and DRC, and found one V2 cut too close to a cut
+of the same net, which the route step now counts. The hold plan does not
+route yet: its 64 wires between the flop columns and the hold gates crowd
+M2 and M3 among the counter flops, and the detailed route ends with 169
+violations even with no keep-out (run metal-10).
+
 Speed grade 1125
 ----------------
 

@@ -6,7 +6,8 @@
 METAL_FINAL_NETLIST ?= build/metal/flow/metal_final.v
 METAL_BASE_NETLIST  ?= build/spare/flow/spare_final.v
 METAL_CHAIN_REPORT  ?= build/spare/flow/reports/scan_chains.txt
-METAL_FIX_PATCH     ?= build/metal/flow/plan/counter_fix.json
+# The committed patch, which the plan step holds equal to what the 1.2 layout gives
+METAL_FIX_PATCH     ?= metal/counter_fix.json
 METAL_GATE_DIR      ?= build/metal/gate
 COUNTER_CASE_DIR    := tests/cases/counter_case
 

@@ -403,3 +403,91 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 0
      - 0
      - 8174.3
+   * - metal-01, metal fix: parents held before the global route, no guides (metal_layout)
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8174.3
+   * - metal-02, held copies before the global route (metal_layout)
+     - global route
+     - -
+     - -
+     - -
+     - above 0
+     - -
+     - 8174.3
+   * - metal-03, branches from the nearest pin, seven runs (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 40 to 57
+     - 8174.3
+   * - metal-04, branches from the nearest wire, three runs (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 34 to 36
+     - 8174.3
+   * - metal-05, pin starts for seven nets, cleared margins of 1 um (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 14 to 29
+     - 8174.3
+   * - metal-06, rip-up rounds, five runs (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 1 to 6
+     - 8174.3
+   * - metal-07, other starts for one counter bit, three runs (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 6, two stopped
+     - 8174.3
+   * - metal-08, the longest wire as that bit's start (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 8174.3
+   * - metal-09, the stage to its final step, enable plan (metal_layout)
+     - final step, failed
+     - -218.8
+     - -1185.7
+     - 9.5
+     - 0
+     - 0
+     - 8174.3
+   * - signoff-metal-probe-01, sign-off of metal-09's layout made by hand (metal_layout)
+     - sign-off FAIL
+     - -186.3
+     - -820.1
+     - 8.5
+     - 0
+     - 1
+     - 8174.3
+   * - metal-10, FRAMING_ERRORS held at its D pins, three runs (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1 to 3
+     - 169 to 1,353
+     - 8174.3

@@ -158,22 +158,28 @@ foreach net $routed {
 proc read_violations {drc_file fix_nets} {
   set all_count [count_violations $drc_file]
   set handle [open $drc_file]
-  set entries [regexp -all -inline -line {^\s*srcs:.*$} [read $handle]]
+  set text [read $handle]
   close $handle
-  if {[llength $entries] != $all_count} {
-    error "$drc_file lists $all_count violations but [llength $entries] sources that this stage can read"
+  set entries [regexp -all -inline -line {^\s*srcs:.*$} $text]
+  set layers [regexp -all -inline -line {on Layer \S+\s*$} $text]
+  if {[llength $entries] != $all_count || [llength $layers] != $all_count} {
+    error "$drc_file lists $all_count violations but [llength $entries] sources and [llength $layers] layers that\
+      this stage can read"
   }
   set artifacts 0
   set joined 0
   set failing [dict create]
-  foreach entry $entries {
+  foreach entry $entries layer $layers {
     set names [lmap source [regexp -all -inline {net:\S+} $entry] {string range $source 4 end}]
     set ours [lmap name $names {expr {[dict exists $fix_nets $name] ? $name : [continue]}}]
     if {![llength $ours]} {
       incr artifacts
       continue
     }
-    if {[llength $names] == 2 && [llength $ours] == 1} {
+    # Metal of a branch on its own held wiring is one shape after the splice; two cuts of
+    # one net too close together are a fault all the same (the V2 of _000672_ in run
+    # signoff-metal-probe-01)
+    if {[llength $names] == 2 && [llength $ours] == 1 && [string match "on Layer M*" [string trim $layer]]} {
       set other [lindex $names [expr {[lindex $names 0] eq [lindex $ours 0]}]]
       if {$other eq "metal_hold_[lindex $ours 0]"} {
         incr joined

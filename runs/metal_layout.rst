@@ -1,0 +1,236 @@
+Release 1.2.1: metal fix stage on the 1.2 layout
+================================================
+
+Runs metal-01 to metal-08 built the route step of the metal fix
+(``make metal-route``, ``flow/metal.mk``) on the final 1.2 database. The step
+reads the patch ``metal/counter_fix.json`` (24 spares, 101 nets: 24 new,
+64 counter bits branched, 2 cut at their drivers, 11 tie nets), makes a
+scratch layout from the 1.2 final DEF in which every other net is held as
+special wiring, routes the 101 nets on M1 to M3 and splices their wiring
+back into the 1.2 DEF. Runs metal-03 to metal-08 were made by hand in
+folders outside the build tree with the step's scripts and 4 threads, one
+route session each (about 4 to 10 minutes); each line below names what was
+changed and what the router then reported. A violation that the step
+counts is one that touches a routed net and is not between a branch and its
+own held 1.2 wiring (one net after the splice); violations of held wiring
+alone, against a keep-out or a pin cut off for the session, are counted
+apart (about 600 to 2,400 in these runs) since the keep-outs and cut-off
+pins never leave the session.
+
+metal-01: parents held as special wiring before the global route
+-----------------------------------------------------------------
+
+Each branched net kept its 1.2 wiring as special wiring in the session, so
+that the branch alone would be routed. The global router skips a net that
+has special wiring of its own, so the 66 branched and cut nets got no
+guide.
+
+Fix: the 1.2 wiring of a branched or cut net moves to a net of its own,
+``metal_hold_<net>``, with the pins that the branch does not join, and the
+branch is a temporary net with its start and the spare pin only.
+
+metal-02: held parents before the global route
+----------------------------------------------
+
+With the held copies made before the global route, the global router saw
+the held wiring's tracks as taken and the branch starts, which sit on that
+wiring, in cells of no capacity: it ended with overflow.
+
+Fix: the held copies are made after the global route and before the
+detailed route, so that the guides reach the branch starts. The global
+route has ended with 0 overflow in every run since.
+
+metal-03: branches from the nearest pin
+---------------------------------------
+
+Every branch started on its net's pin nearest to the spare. The detailed
+route ended with 40 to 57 violations in seven runs (keep-out and clear-box
+settings varied), most of them at the counter flops, where two branches
+reached pins of one OA332x1 cell and line ends of held wires stood beside
+the pins.
+
+metal-04: branches from the nearest wire
+----------------------------------------
+
+A branch starts instead on the M2 or M3 piece of its net's 1.2 wiring
+nearest to the spare, at least 72 nm long, which becomes a pin of the
+temporary net (``flow/metal_prepare.py``). Three runs ended with 34 to 36
+violations, line-end faults at the ends of the start pieces beside held
+neighbours; a run without any keep-out still ended with 27.
+
+metal-05: pins for seven nets, cleared margins
+----------------------------------------------
+
+Seven nets whose wire start had line-end faults start on their nearest pin
+again (``METAL_PIN_TAPS``), and the boxes around the cells and wires that
+the fix joins, kept free of keep-outs, grew from 0.27 um to 1.0 um. The
+route ended with 14 to 29 violations.
+
+metal-06: rip-up rounds
+-----------------------
+
+The router settles on a few spots that it cannot clear by moving the wires
+around them. After the detailed route, each fix net that still has a
+violation, and each fix net that shares a cell with one, loses its wire and
+is routed again with the rest in place, for at most 8 rounds. Five runs
+ended with 1, 1, 1, 1 and 6 violations, all on ``_000677_``
+(``FRAMING_ERRORS`` bit 9 into ``spare_c17_or4_1`` B) and once on
+``_000672_`` beside it. The one left was an open at the branch start, the
+126 nm M3 piece above the flop's ``QN`` pin between two vias, with held
+wiring of its own net at both ends and below it. A run without keep-outs
+had not failed on this net.
+
+metal-07: other starts for ``_000677_``
+---------------------------------------
+
+Three runs side by side: the branch from the net's pin nearest the spare,
+from the flop's ``QN`` pin (the driver), and from the nearest pins of both
+``_000677_`` and ``_000672_``. The driver start ended after the rip-up
+rounds with 6 violations, 3 on ``_000677_`` against the ``VDD`` rail and a
+neighbouring net on M1. The two pin starts were still at 12 to 21
+violations in the first detailed route after 9 minutes, and were stopped.
+
+metal-08: the longest wire as the start
+---------------------------------------
+
+``_000677_`` starts on its longest M2 or M3 piece instead
+(``METAL_LONG_TAPS``, ``--long-tap``): the 2.8 um M3 wire at x = 90.765 um
+that runs down to ``eco_071866_``, which the router can reach from any M2
+track that crosses it. The first detailed route left 1 violation on
+``_000672_``; the rip-up rounds ended with::
+
+   round 1: 1 violations on 1 nets (_000672_)
+   round 2: 1 violations on 1 nets (_000672_)
+   round 3: 8 violations on 8 nets (_034957_ _000672_ _000703_ _000708_ _000709_ _000710_ _000719_ _000726_)
+   Router violations: 0
+   Routed nets without wire: 0
+
+in 271 s on 4 threads. The detailed route gives other results at other
+thread counts, so the step runs on 4 (``METAL_ROUTE_THREADS``), as this
+run did.
+
+metal-09: the stage from the plan to the final step
+---------------------------------------------------
+
+``make metal-flow`` on commit ``a2d5ca9`` ran the plan (the patch equals
+``metal/counter_fix.json``), the guard list (3,798 nets, 187 on crossing
+paths) and the route, which repeated metal-08 iteration by iteration and
+ended the same way; the splice then reported::
+
+   Fix splice: 101 nets (24 new, 64 branched, 2 cut, 11 tie)
+   Opens and shorts checked: 10767 new shapes against 463351 shapes of other nets and pins
+   Opens and shorts: 0
+
+The final step failed on the fix paths. On commit ``1560f29``, which adds
+the bound and a line for each counter, it reports (flow's parasitics)::
+
+   Fix paths inside clk, worst setup at ss with the fix's wires at zero length: -18.63 ps
+   Fix paths inside clk, worst setup at ss: -218.83 ps (bar +100.0)
+     through the FRAMING_ERRORS fix: -218.83 ps, u_control.framing_errors[27]$_SDFFE_PP0P_/QN to u_control.framing_errors[31]$_SDFFE_PP0P_/D
+     through the CONFIG_ERRORS fix: +92.72 ps, u_control.config_errors[22]$_SDFFE_PP0P_/QN to u_control.config_errors[7]$_SDFFE_PP0P_/D
+   CONFIG_ERRORS enable, axi_clk to clk setup at ss: +58.96 ps (bar +27.8)
+   Worst axi_clk to clk setup at ss: +16.92 ps
+   Worst clk to axi_clk setup at ss: +110.17 ps
+   FAILED: a fix path inside clk has -218.832763 ps of setup
+
+The path runs from a ``FRAMING_ERRORS`` flop's ``QN`` through its group
+OR4x1, the half's OR4x1, the OR2x2 and the enable AND2x2 into the cut net
+``_017346_``, which is the carry-in of the counter's increment, and then
+through 18 gates of the increment into bit 31. In 1.2 the enable arrives at
+559.5 ps at SS (157 ps after its flop's clock) and that path has +109.9 ps
+(a one-off timing session on the 1.2 final database and parasitics). Here
+the enable gate's output arrives at 870.0 ps. The ``QN`` pins drive branch
+wires to spares up to 37.8 um away (``framing_errors[27]``'s ``QN`` drives
+14.1 fF and takes 190 ps, against 7.4 fF and 145 ps in 1.2), and the
+detect tree's own wires add as much again. The bound, which times the same
+netlist with 1.2's parasitics, leaves out every wire of the fix and still
+misses by 18.6 ps. The specification's section Saturating error counters
+explains why no routing of this patch, and no other cut point of the
+generator, can meet the bar. The ``CONFIG_ERRORS`` fix meets setup but
+misses the +100 ps bar by 7.3 ps; its enable drives 19 loads from the
+OR2x2.
+
+The crossing paths held: worst ``axi_clk`` to ``clk`` setup at SS is
++16.92 ps against 1.2's +16.96 ps on the same parasitics (a one-off
+session on both final databases), hold at FF +34.43 against +34.44 ps,
+and ``clk`` to ``axi_clk`` is unchanged at +110.17 ps setup and +15.15 ps
+hold. The ``CONFIG_ERRORS`` enable path has +117.2 ps in 1.2 and +59.0 ps
+in 1.2.1.
+
+Probe of the rest: the final step by hand
+-----------------------------------------
+
+To see what else the fix gives, the final step was run by hand in a folder
+outside the build tree with its bars reported but not enforced, and the
+GDS streamed from its DEF. Nothing of this run is a result of the flow.
+
+* The gate-level case (``make metal-counter-case`` with the probe's
+  netlist) passed::
+
+     FRAMING_ERRORS: fffffffd loaded, 5 errors, stops at ffffffff
+     CONFIG_ERRORS: fffffffc loaded, 5 errors, stops at ffffffff
+     COUNTER CASE PASS: FRAMING_ERRORS and CONFIG_ERRORS stop at ffffffff
+
+* signoff-metal-probe-01: the sign-off of ``mmoe_tower_metal``, with a
+  copy of its configuration naming the probe's DEF and GDS, ran every
+  group but lock, design, bench, coverage and mutants (run before on the
+  1.2.1 RTL) and the record, with 8 jobs, in 33 minutes::
+
+     SIGNOFF FAIL mmoe_tower_metal (not signed off): 20 passed; failed: routing, slack, goals; not run: lock, design, bench, coverage, mutants, antenna, parasitics, rebuilt, levels, faults, record
+
+  Frozen passed with every item at 0 changes (ports, pins, pin order,
+  outline, base layers, clock tree, M4 to M9 and V3 to V8), and equiv,
+  rtl, lvs, drc, gatesim, power (59.27 mW at TT, as 1.2), ir (2.24% VDD,
+  2.57% VSS), crossings, clocks and the rest passed. The goals on cells
+  added, removed, resized and moved read 0 and nets rerouted 101 of 101;
+  the goals group stopped on the two bench figures, which a run without
+  the bench group does not measure. Slack failed on the same path as the
+  final step, -186.3 ps at SS (12 endpoints, 820 ps in all); hold was
+  +8.5 ps. Routing failed on one item the stage had not seen::
+
+     fail rules/Cut_Short/V2: 1 in .../routing/violations.txt: _000672_ at 86.121 83.817 um
+
+  a V2 cut of the branch of ``_000672_`` against a V2 cut of its own held
+  1.2 wiring, at the end of the branch's start piece. The route step
+  counts every violation between a branch and its own held wiring as one
+  net after the splice; that holds for metal, not for two cuts of one net
+  closer than the cut spacing, which the step must count as a fault.
+
+metal-10: FRAMING_ERRORS held at its D pins
+-------------------------------------------
+
+Since no cut in the enable can meet setup, the plan now holds
+``FRAMING_ERRORS`` at its D pins (``scripts/spare_fix_plan.py
+--hold-at-d``, commit ``280ab15``): an OR4x1 takes the enable's low form
+(``_007907_``, the input of the enable's inverter), the two halves' "not
+full" and the reset ``_007885_``, four INVx1 give "hold" to eight bits each,
+and an OR2x2 or AO21x1 at each flop ORs "hold" into the bit's D net, which
+is cut at its driver. The hold gates take the nearest unused OR2x2 or
+AO21x1 from bit 31 down, after the detect trees and the ``CONFIG_ERRORS``
+gates have their spares. The patch has 59 spares (21 OR4x1, 17 AO21x1,
+16 OR2x2, 4 INVx1, 1 NOR2x1) and 175 nets (59 new, 66 branched, 33 cut,
+17 tie). The plan's simulation passes, and so does the gate-level case on
+the 1.2 netlist with this patch connected (``make
+metal-counter-case-plan``).
+
+The patch's timing with 1.2's parasitics, in which the fix's wires have no
+length (a one-off session on the patched netlist): the fix paths' worst
+setup at SS is +72.7 ps, into bit 31 from ``framing_errors[4]``, where
+1.2 has +101.3 ps; bits 28 to 30 have +110.8 to +120.0 ps. The AO21x1 on
+bit 31's D takes 23 ps of the 28.6 ps. So this structure can meet setup,
+though not the +100 ps bar, which 1.2's own path into bit 31 leaves no
+room for.
+
+The route does not close. ``make metal-route`` on commit ``b1c191c``
+ended the global route with 3 tracks of overflow (1 and 3 in the runs
+below) and the detailed route
+with 1,353 violations, which the rip-up rounds did not move. Two runs by
+hand on 4 threads: without the keep-outs of the guarded nets 1,242 to
+1,281 after the rounds, and with no keep-out at all 106 to 176, ending at
+169. The violations lie on M2 and M3 between x = 80 and 100 um and
+y = 70 and 90 um, among the counter flops, on the nets of the low
+``CONFIG_ERRORS`` and ``FRAMING_ERRORS`` bits and the new D nets: each
+hold gate adds two wires between a flop column and a spare (the old D
+driver to the gate, the gate to the D pin), 64 in all, where the enable
+plan needed none, and the nearest free OR2x2 and AO21x1 of the low bits
+lie 40 to 51 um away.
