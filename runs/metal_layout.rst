@@ -211,7 +211,9 @@ gates have their spares. The patch has 59 spares (21 OR4x1, 17 AO21x1,
 16 OR2x2, 4 INVx1, 1 NOR2x1) and 175 nets (59 new, 66 branched, 33 cut,
 17 tie). The plan's simulation passes, and so does the gate-level case on
 the 1.2 netlist with this patch connected (``make
-metal-counter-case-plan``).
+metal-counter-case-plan``). That case first read the build's copy of the
+previous patch, so the pass that commit ``280ab15`` names was of the enable
+plan; it now reads the committed patch, and passed again with this one.
 
 The patch's timing with 1.2's parasitics, in which the fix's wires have no
 length (a one-off session on the patched netlist): the fix paths' worst
