@@ -43,9 +43,14 @@ GATES = {
 GATE_OUTPUT = "Y"
 
 # A hold gate ORs the hold signal into one bit's D: inputs 0 (the old D) and 1 (hold) on the
-# pins of each spare type that can take it; an AO21x1 takes hold on both inputs of its AND.
-# The OR4x1 are left to the detect trees, which need 21 of the 25 near the counters.
-HOLD_PINS = {"or2": (("A", 0), ("B", 1)), "ao21": (("A1", 1), ("A2", 1), ("B", 0))}
+# pins of each spare type that can take it. An AO21x1 takes hold on both inputs of its AND,
+# and an OR4x1 leaves its other two inputs tied low. An XOR2x1 serves too, because while
+# hold is high the old D of every bit is 0 (the increment wraps from all ones), so that
+# D xor hold is D or hold; the plan's simulation runs each gate's own function.
+HOLD_PINS = {"or2": (("A", 0), ("B", 1)), "ao21": (("A1", 1), ("A2", 1), ("B", 0)),
+             "xor2": (("A", 0), ("B", 1)), "or4": (("A", 0), ("B", 1))}
+HOLD_FUNCTIONS = {"or2": lambda d, h: d | h, "ao21": lambda d, h: d | h, "xor2": lambda d, h: d ^ h,
+                  "or4": lambda d, h: d | h}
 
 
 class PlanError(Exception):
@@ -125,9 +130,9 @@ def check_gate_functions(cells):
             inputs = (-(row & 1), -((row >> 1) & 1))
             values = {pin: 0 for pin in cell.inputs()}
             values.update({pin: inputs[index] for pin, index in pin_map})
-            if eval(cell.compiled[GATE_OUTPUT], {}, {"v": values}) & 1 != (inputs[0] | inputs[1]) & 1:
-                raise PlanError(f"Liberty function of {cell.name} with its unused inputs low is not the OR "
-                                "that a hold gate needs")
+            if eval(cell.compiled[GATE_OUTPUT], {}, {"v": values}) & 1 != HOLD_FUNCTIONS[kind](*inputs) & 1:
+                raise PlanError(f"Liberty function of {cell.name} with its unused inputs low is not the "
+                                "function that its hold gate assumes")
     for kind, (pins, function) in GATES.items():
         if kind == "hold":
             continue
@@ -1097,7 +1102,8 @@ def verify(netlist, counter, gates, patterns):
                     inputs.append(reference[gate.cut.net] if gate.kind == "hold" else free[gate.cut.net])
                 else:
                     inputs.append(reference[source.net] if counter.hold_at_d else values[source.net])
-            signals[gate.output] = GATES[gate.kind][1](*inputs) & MASK
+            function = HOLD_FUNCTIONS[spare_kind(gate.spare)] if gate.kind == "hold" else GATES[gate.kind][1]
+            signals[gate.output] = function(*inputs) & MASK
         pin_force = {}
         for gate in gates:
             if gate.cut and gate.kind != "hold":

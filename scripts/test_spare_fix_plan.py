@@ -221,7 +221,11 @@ def hold_cases(folder):
           f"CONFIG_ERRORS enable cut ({cuts} cut nets; {message or 'no error'})")
     failures += not good
 
-    cases = [("12 clusters, 24 OR-type spares for 32 bits", NETLIST, LAYOUT, "no unused OR-type spare")]
+    few = "\n".join(line for line in LAYOUT.read_text().split("\n")
+                    if not re.match(r"\s+- spare_\w+_(ao21|xor2)_\d+ ", line))
+    (folder / "few.def").write_text(few)
+    cases = [("no AO21 or XOR2 spares, 11 OR2 and 3 OR4 left for 32 bits", NETLIST, folder / "few.def",
+              "no unused OR-type spare")]
     instances = shared_d(build())
     write_netlist(instances, folder / "shared_d.v")
     write_layout(instances, folder / "shared_d.def", clusters=24)
@@ -235,13 +239,13 @@ def hold_cases(folder):
         print(f"{'pass' if good else 'FAIL'}: hold at D with {name} fails ({message or 'no error'})")
         failures += not good
 
-    pins, function = spare_fix_plan.GATES["hold"]
-    spare_fix_plan.GATES["hold"] = (pins, lambda d, h: d & h)
+    functions = dict(spare_fix_plan.HOLD_FUNCTIONS)
+    spare_fix_plan.HOLD_FUNCTIONS.update({kind: (lambda d, h: d & h) for kind in functions})
     try:
         output = folder / "hold_and.rst"
         status, message = run(folder / "hold.v", folder / "hold.def", output, *hold)
     finally:
-        spare_fix_plan.GATES["hold"] = (pins, function)
+        spare_fix_plan.HOLD_FUNCTIONS.update(functions)
     good = status == 1 and "with the planned gates bit" in message and not output.exists()
     print(f"{'pass' if good else 'FAIL'}: a hold gate that ANDs fails the simulation ({message or 'no error'})")
     failures += not good

@@ -80,7 +80,7 @@ figure = "cells_moved"
 max = 0
 
 # The patch's nets: 59 new, 66 branched (64 counter bits, the FRAMING_ERRORS enable and the reset),
-# 33 cut (32 FRAMING_ERRORS D nets and the CONFIG_ERRORS enable) and the tie nets of 17 clusters
+# 33 cut (32 FRAMING_ERRORS D nets and the CONFIG_ERRORS enable) and the tie nets of 13 clusters
 [[goal]]
 figure = "nets_rerouted"
-max = 175
+max = 171
