@@ -377,8 +377,8 @@ unless they name the second.
        among 10,767 new shapes); sign-off of the same layout (run
        signoff-metal-probe-01): lvs passed, and routing found one V2 cut
        of a branch too close to a cut of its own held wiring, which the
-       route step now counts; the second plan's route is open (run
-       metal-10)
+       route step now counts; the second plan's route is open (runs
+       metal-10 and metal-11)
    * - F3
      - 1.2's ``axi_clk`` to ``clk`` setup at SS is +27.8 ps, at the chip's
        bar, the guard list skipped paths between clocks, and the

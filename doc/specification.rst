@@ -731,18 +731,21 @@ carry-in of the counter's increment (Timing), so it stays as it is. An
 OR4x1 takes the enable's low form (``_007907_``, the input of the
 enable's inverter ``_058741_``), the two halves' "not full" and the reset
 ``_007885_``, and is low only to hold; four INVx1 give "hold" to eight
-bits each; and at each flop an OR2x2 or AO21x1 (with "hold" on both inputs
-of its AND) ORs "hold" into the bit's D net, which is cut at its driver.
-While the counter holds all ones every D is then 1, the value that it
-holds, and reset still clears it. The hold gates take the nearest unused
-OR2x2 or AO21x1 from bit 31 down, after the detect trees and the
-``CONFIG_ERRORS`` gates have their spares, since the increment's carry
-reaches the upper bits last.
+bits each; and at each flop a hold gate puts "hold" into the bit's D
+net, which is cut at its driver: an OR2x2, an AO21x1 with "hold" on both
+inputs of its AND, an OR4x1 with two inputs left tied low, or an XOR2x1,
+which serves because while "hold" is high the old D of every bit is 0 (the
+increment wraps from all ones). While the counter holds all ones every D
+is then 1, the value that it holds, and reset still clears it. The hold
+gates take the nearest unused spare of these types from bit 31 down,
+after the detect trees and the ``CONFIG_ERRORS`` gates have their spares,
+since the increment's carry reaches the upper bits last; the farthest lies
+31.9 um from its flop.
 
-The patch takes 59 spares in 17 clusters: 21 OR4x1, 17 AO21x1, 16 OR2x2,
-4 INVx1 and 1 NOR2x1, and names 175 nets: 59 new, 66 branched (the 64
-counter bits' ``QN`` nets, ``_007907_`` and ``_007885_``), 33 cut (the 32
-D nets of ``FRAMING_ERRORS`` and ``_034957_``) and 17 tie nets. The
+The patch takes 59 spares in 13 clusters: 23 OR4x1, 12 AO21x1, 10 XOR2x1,
+9 OR2x2, 4 INVx1 and 1 NOR2x1, and names 171 nets: 59 new, 66 branched
+(the 64 counter bits' ``QN`` nets, ``_007907_`` and ``_007885_``), 33 cut
+(the 32 D nets of ``FRAMING_ERRORS`` and ``_034957_``) and 13 tie nets. The
 spare table of the hand-off set is to mark each used cell with its gate.
 
 Timing
@@ -775,7 +778,7 @@ A detect tree of no delay at all would still leave that path at about
 +65 ps. The generator's only other cut in that enable, ``_007907_``, is
 one gate earlier on the same path. Holding the bits at their D pins keeps
 the tree off the carry chain: with 1.2's parasitics, in which the fix's
-wires have no length, the worst fix path is then +72.7 ps into bit 31,
+wires have no length, the worst fix path is then +72.5 ps into bit 31,
 where 1.2 has +101.3 ps, since the hold gate sits on bit 31's own path.
 No fix in metal can leave that path at +100 ps, so the +100 ps bar is
 listed as open (``signoff/pending``).
@@ -818,8 +821,9 @@ route step then counted them (run metal-08); its sign-off, run on a copy made by
 layers, LVS, equivalence and DRC, and found one V2 cut too close to a cut
 of the same net, which the route step now counts. The hold plan does not
 route yet: its 64 wires between the flop columns and the hold gates crowd
-M2 and M3 among the counter flops, and the detailed route ends with 169
-violations even with no keep-out (run metal-10).
+M2 and M3 among the counter flops; even with no keep-out the global route
+overflows and the detailed route ends with about 100 violations (runs
+metal-10 and metal-11).
 
 Speed grade 1125
 ----------------

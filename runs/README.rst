@@ -491,3 +491,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 1 to 3
      - 169 to 1,353
      - 8174.3
+   * - metal-11, hold gates also on XOR2x1 and spare OR4x1, three runs (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1 to 3
+     - 100 to 1,304
+     - 8174.3

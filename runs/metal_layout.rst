@@ -236,3 +236,33 @@ hold gate adds two wires between a flop column and a spare (the old D
 driver to the gate, the gate to the D pin), 64 in all, where the enable
 plan needed none, and the nearest free OR2x2 and AO21x1 of the low bits
 lie 40 to 51 um away.
+
+metal-11: hold gates nearer the flops
+-------------------------------------
+
+The nearest free OR2x2 and AO21x1 of the low ``FRAMING_ERRORS`` bits lay
+40 to 51 um away, and their wires crossed the counter column twice each.
+A hold gate may now also take an XOR2x1, since the old D of every bit is 0
+while "hold" is high (the increment wraps from all ones), or an OR4x1 that
+the detect trees leave (commit ``42a30a8``); the plan simulates each gate's
+own function. The patch has 59 spares in 13 clusters (23 OR4x1, 12 AO21x1,
+10 XOR2x1, 9 OR2x2, 4 INVx1, 1 NOR2x1) and 171 nets, the hold gates lie
+at most 31.9 um from their flops, 612 um in all, and the gate-level case on
+the patched 1.2 netlist passes. With 1.2's parasitics and no fix wiring
+the worst fix path is +72.5 ps, into bit 31.
+
+The route still does not close. ``make metal-route`` ended with 3 tracks
+of global-route overflow and 1,296 to 1,304 violations through the rip-up
+rounds. By hand on 4 threads: with no keep-out at all, 1 track of overflow
+and 88 to 145 violations through the rounds, ending at 100 on 32 to 49
+nets, again at the low counter bits; with only the keep-outs beside clock
+wires and crossing nets, 2 tracks of overflow and 95 to 188 violations
+through the rounds, ending at 142. The global route alone overflows with
+no keep-out, so the fix's wires do not fit on M1 to M3 among the counter
+flops as planned.
+
+Not tried yet: cutting each D net in the middle of its 1.2 wire, so that
+both ends start on 1.2's own pin stacks instead of new pin accesses among
+the flops; holding only the low bits at their D pins and cutting the
+increment's carry late for the upper bits, which leaves the crowded low
+bits as they are; and wiring on M4 with V3, which the frozen layers bar.
