@@ -261,7 +261,18 @@ through the rounds, ending at 142. The global route alone overflows with
 no keep-out, so the fix's wires do not fit on M1 to M3 among the counter
 flops as planned.
 
-Not tried yet: cutting each D net in the middle of its 1.2 wire, so that
+The enable ``_017346_`` has three loads, and a trace of their fan-out in
+the 1.2 netlist (a one-off script on the plan's netlist reader) shows that
+they split the bits: the AND2x2 ``_059013_`` reaches bits 1 to 8 only, the
+AO33x2 ``_066974_`` bit 0 only, and the inverter ``rebuffer655``, which
+starts the carry chain, bits 0 and 9 to 31. The low bits 1 to 8, whose D
+wires crowd the flops most, have 288 to 539 ps of setup through the enable
+in 1.2, so the enable gate of the first plan could hold them if it drove
+only ``_059013_`` and ``_066974_``, with hold gates at the D pins of bit 0
+and bits 9 to 31. That needs a cut at load pins, which the patch and the
+route step do not carry yet.
+
+Also not tried: cutting each D net in the middle of its 1.2 wire, so that
 both ends start on 1.2's own pin stacks instead of new pin accesses among
 the flops; holding only the low bits at their D pins and cutting the
 increment's carry late for the upper bits, which leaves the crowded low
