@@ -265,12 +265,15 @@ The enable ``_017346_`` has three loads, and a trace of their fan-out in
 the 1.2 netlist (a one-off script on the plan's netlist reader) shows that
 they split the bits: the AND2x2 ``_059013_`` reaches bits 1 to 8 only, the
 AO33x2 ``_066974_`` bit 0 only, and the inverter ``rebuffer655``, which
-starts the carry chain, bits 0 and 9 to 31. The low bits 1 to 8, whose D
-wires crowd the flops most, have 288 to 539 ps of setup through the enable
-in 1.2, so the enable gate of the first plan could hold them if it drove
-only ``_059013_`` and ``_066974_``, with hold gates at the D pins of bit 0
-and bits 9 to 31. That needs a cut at load pins, which the patch and the
-route step do not carry yet.
+starts the carry chain, bits 0 and 9 to 31. Through the enable, bits 1
+to 4 have 450 to 539 ps of setup in 1.2 and bits 5 to 8 have 288 to
+363 ps, against the 311 ps that the first plan's routed detect tree and
+enable gate added to the enable (870.0 ps against 559.5 ps, run metal-09).
+An enable gate that drove only ``_059013_`` and ``_066974_`` could hold
+bits 1 to 4, and bits 5 to 8 with a faster tree, leaving hold gates at the
+D pins of the other bits. It would take at most 16 of the 64 new wires
+away, those of bits 1 to 8 among the crowded low bits, and it needs a cut
+at load pins, which the patch and the route step do not carry yet.
 
 Also not tried: cutting each D net in the middle of its 1.2 wire, so that
 both ends start on 1.2's own pin stacks instead of new pin accesses among
