@@ -182,6 +182,10 @@ mmoe_tower_spare: 30 passed``) with the same figures, setup +7.718 ps at SS
 and hold +8.169 ps at FF, and its constraints took the same register,
 ``g_group[1].u_group.g_lane[1].u_lane.accumulator[12]``, as the reference
 of the ``clk`` port budgets. The item stays open.
+``make spare-check-slack`` ran again on commit ``ad68355`` under the same
+sign-off command (1.6d), whose helper still takes the register nearest the
+mean: the same 7 of 58 comparisons failed, setup at SS +8.7 ps against
+1.1's +9.9 ps, and the item stays open.
 
 Stand-in: the path reports now name the register each budget counts from
 (``REFERENCE`` lines), and ``flow/lib/paths.tcl`` can take another report's
