@@ -499,3 +499,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 1 to 3
      - 100 to 1,304
      - 8174.3
+   * - metal-12, probe: metal-11 with M4 as a routing layer, not allowed (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1
+     - 31
+     - 8174.3

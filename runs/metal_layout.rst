@@ -280,3 +280,17 @@ both ends start on 1.2's own pin stacks instead of new pin accesses among
 the flops; holding only the low bits at their D pins and cutting the
 increment's carry late for the upper bits, which leaves the crowded low
 bits as they are; and wiring on M4 with V3, which the frozen layers bar.
+
+metal-12: the hold plan with M4 (a probe, not an allowed layout)
+----------------------------------------------------------------
+
+To size the option of wiring on M4, the route step of metal-11 ran by hand
+with M1 to M4 as its layers and every keep-out of the make run, on 4
+threads, in about 25 minutes. The global route ended with 1 track of
+overflow, against 3 on M1 to M3, and the detailed route went through the
+rip-up rounds at 15 to 77 violations, ending at 31 on 9 to 18 nets, most of
+them the ``QN`` nets of the low counter bits (``_000673_``, ``_000677_``,
+``_000702_``) and ``_007907_``. The frozen layers bar M4 and V3, so this is
+no layout of 1.2.1; it shows that the hold plan's wires nearly fit with one
+more layer, where on M1 to M3 they end at 1,300 violations with the same
+keep-outs.
