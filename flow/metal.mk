@@ -18,6 +18,12 @@ METAL_PLAN         := $(METAL_RESULTS)/plan
 # increment, so a detect tree ahead of it lies on the carry chain and missed setup by 219 ps
 # (run metal-09)
 METAL_HOLD_AT_D    := FRAMING_ERRORS
+# Bits 1 to 8 and 16 to 31 are held instead by cuts of the increment nearer the D pins
+# (runs metal-13 to metal-16): _017615_, the carry into bit 1, has 256 ps of setup in 1.2,
+# more than "hold" adds to it, and _026067_, the carry into bit 16, takes the detect of bits
+# 31:16 alone (@high), which arrives before it, so that only the OR2 joins bit 31's path.
+# Bits 0 and 9 to 15 keep their gates at the D pins.
+METAL_CUTS         := FRAMING_ERRORS=_017615_,_026067_@high
 # Branches that start on their net's nearest pin: on its wire, the router left line-end
 # faults beside held neighbours that it could not clear (run metal-05)
 METAL_PIN_TAPS     := _000711_ _000723_ _000721_ _000693_ _000685_ _000681_ _000695_
@@ -39,7 +45,8 @@ metal_wire_scripts = $(FLOW_DIR)/def_wires.py $(FLOW_DIR)/metal_prepare.py $(FLO
   $(FLOW_DIR)/spare_keepout.py $(FLOW_DIR)/metal_splice.py
 
 # STEP INPUTS
-metal_inputs_plan = $(METAL_START).v $(METAL_START).def scripts/spare_fix_plan.py metal/counter_fix.json
+metal_inputs_plan = $(METAL_START).v $(METAL_START).def scripts/spare_fix_plan.py metal/counter_fix.json \
+  $(FLOW_DIR)/metal.mk
 metal_inputs_0_baseline = $(METAL_START).odb $(METAL_START).spef $(eco_common) $(FLOW_MODE_SDC) $(FLOW_DIR)/eco/baseline.tcl
 metal_inputs_guard = $(METAL_START).odb $(METAL_START).spef $(metal_common) $(FLOW_SDC) $(FLOW_DIR)/metal/guard.tcl
 metal_inputs_2_route = $(METAL_START).def metal/counter_fix.json $(METAL_PLAN)/guard_nets.txt \
@@ -67,7 +74,7 @@ $(METAL_PLAN)/counter_fix.json: $(METAL_RESULTS)/metal_plan.stamp
 	@echo "metal step plan"
 	@$(PYTHON) scripts/spare_fix_plan.py --netlist $(METAL_START).v --def $(METAL_START).def \
 	  --liberty $(flow_platform)/lib/NLDM --output $(@D)/counter_fix.rst --patch $@.new \
-	  $(addprefix --hold-at-d ,$(METAL_HOLD_AT_D)) \
+	  $(addprefix --hold-at-d ,$(METAL_HOLD_AT_D)) $(addprefix --cut ,$(METAL_CUTS)) \
 	  > $(METAL_RESULTS)/logs/plan.log 2>&1 || (tail -n 20 $(METAL_RESULTS)/logs/plan.log; exit 1)
 	@diff metal/counter_fix.json $@.new || (echo "FAIL: metal/counter_fix.json is not the patch of this layout"; exit 1)
 	@mv $@.new $@

@@ -434,6 +434,8 @@ class Counter:
         self.cut = []
         self.alternatives = []
         self.hold_at_d = False    # held by a gate at each D pin instead of a cut in the enable
+        self.enable_cut = None    # the single enable cut, kept whole when held at the D pins
+        self.hold_bits = list(range(WIDTH))  # bits held at their D pins, the rest by the cuts
 
 
 class Cut:
@@ -445,6 +447,7 @@ class Cut:
         self.driver = driver
         self.loads = loads
         self.bits = set(range(WIDTH))
+        self.high = False         # gated by the detect of bits 31:16 alone
 
     @property
     def changes(self):
@@ -651,6 +654,60 @@ def find_cut(netlist, counter, patterns):
     counter.cut = cover_cut(netlist, counter, patterns)
 
 
+def given_cut(netlist, counter, patterns, nets, partial=False):
+    """Cuts at the given nets, each at its driver and at the level that holds its bits; together
+    they must hold every bit, or with partial the bits that they hold are taken off the D pin
+    holds. A net nearer the D pins than the enable carries a later arrival, so "not full" may
+    reach it without lengthening the counter's own paths."""
+    if not nets:
+        raise PlanError(f"{counter.label}: --cut names no net")
+    cuts = []
+    for item in nets:
+        net, _, source = item.partition("@")
+        if source not in ("", "high"):
+            raise PlanError(f"{counter.label}: {item}: a cut takes \"hold\" or, with @high, the detect of "
+                            "bits 31:16 only")
+        if source and not partial:
+            raise PlanError(f"{counter.label}: {item}: @high needs a counter held at its D pins")
+        if net not in counter.cone.nets:
+            raise PlanError(f"{counter.label}: {net} is not a net of the logic of its D pins")
+        best = None
+        for inactive in (0, 1):
+            cut = cut_for(netlist, counter, net, inactive)
+            if cut is None:
+                continue
+            if not cut.driver_cut:
+                raise PlanError(f"{counter.label}: {net} has loads outside the counter's own logic, so it "
+                                "cannot be cut at its driver")
+            cut.bits = control(counter, patterns, [cut])
+            if cut.bits and (best is None or len(cut.bits) > len(best.bits)):
+                best = cut
+        if best is None:
+            raise PlanError(f"{counter.label}: forcing {net} high or low holds no bit")
+        best.high = bool(source)
+        cuts.append(best)
+    held = control(counter, patterns, cuts)
+    if partial:
+        for cut in cuts:
+            upstream = Simulator(netlist, [cut.net]).nets - {cut.net}
+            for other in cuts:
+                if other.net in upstream:
+                    raise PlanError(f"{counter.label}: the cut at {other.net} lies on a path into the cut at "
+                                    f"{cut.net}")
+        if held != set().union(*(cut.bits for cut in cuts)):
+            raise PlanError(f"{counter.label}: the cuts at {', '.join(nets)} together hold bit "
+                            f"{bit_ranges(held)}, not the bits that each holds alone")
+        counter.cut = cuts
+        counter.hold_bits = sorted(set(range(WIDTH)) - held)
+        return
+    if len(held) != WIDTH:
+        missing = sorted(set(range(WIDTH)) - held)
+        raise PlanError(f"{counter.label}: the cuts at {', '.join(nets)} do not hold bit "
+                        f"{bit_ranges(missing)}")
+    counter.cut = cuts
+    counter.alternatives = []
+
+
 def cover_cut(netlist, counter, patterns):
     """Enable nets, free of the counter's own bits, taken greedily until they hold every bit together."""
     qn = set(counter.qn)
@@ -699,6 +756,7 @@ class Gate:
         self.spare = None
         self.open = None          # output high while the counter is not full
         self.side = None
+        self.cut_in_cone = False  # a hold gate whose bit's D logic takes a cut net
         for source in inputs:
             if isinstance(source, Gate):
                 source.loads.append(self)
@@ -711,9 +769,14 @@ def spare_kind(name):
     return SPARE_NAME.match(name).group(2)
 
 
-def kinds_for(kind):
-    """Spare types that can take a gate of this kind."""
-    return list(HOLD_PINS) if kind == "hold" else [kind]
+def kinds_for(kind, gate=None):
+    """Spare types that can take a gate of this kind. An XOR2 holds a bit only while the old D is
+    0 at all ones, which a cut that stops the bit's carry without holding it undoes."""
+    if kind != "hold":
+        return [kind]
+    if gate is not None and gate.cut_in_cone:
+        return [name for name in HOLD_PINS if name != "xor2"]
+    return list(HOLD_PINS)
 
 
 def gate_pins(gate):
@@ -816,11 +879,8 @@ def build_hold(counter, netlist):
     stays off the counter's own paths, which in a counter whose enable is the carry-in of its
     increment run through the whole carry chain.
     """
-    if len(counter.cut) != 1:
-        raise PlanError(f"{counter.label}: a hold at the D pins needs one enable net, and the plan found "
-                        f"{len(counter.cut)}")
     gates, second = detect_levels(counter, ("or4", "or4"))
-    cut = counter.cut[0]
+    cut = counter.enable_cut
 
     def source(net):
         driver = netlist.drivers.get(net)
@@ -852,13 +912,37 @@ def build_hold(counter, netlist):
     keep = Gate(counter, "not hold", "or4", [enable_low, low, high, reset_high], new_net(counter, "not_hold"))
     gates.append(keep)
     size = WIDTH // HOLD_GROUPS
-    holds = []
-    for group in range(HOLD_GROUPS):
-        gate = Gate(counter, f"hold {group * size + size - 1}:{group * size}", "inv", [keep],
-                    new_net(counter, f"hold_{group}"))
+    groups = [counter.hold_bits[start:start + size] for start in range(0, len(counter.hold_bits), size)]
+    holds = {}
+    for group, bits in enumerate(groups):
+        span = (f"{bits[-1]}:{bits[0]}" if bits == list(range(bits[0], bits[-1] + 1)) else bit_ranges(bits))
+        gate = Gate(counter, f"hold {span}", "inv", [keep], new_net(counter, f"hold_{group}"))
         gates.append(gate)
-        holds.append(gate)
-    for bit, net in enumerate(counter.d):
+        holds.update({bit: gate for bit in bits})
+    # cuts nearer the D pins hold the other bits: an active-high cut takes "not hold" in an
+    # AND2, an active-low one "hold" in an OR2. A cut marked high takes the detect of bits
+    # 31:16 alone: a carry into bit 16 or above is active only while every bit below it is one,
+    # and the enable with it, so "bits 31:16 all ones" is then "full"; that detect arrives a
+    # level earlier.
+    signals = {}
+    for index, cut in enumerate(counter.cut):
+        key = ("high" if cut.high else "hold", cut.inactive)
+        if key not in signals:
+            source = high if cut.high else keep
+            if cut.inactive == 0:
+                signals[key] = source
+            else:
+                name = "full_high" if cut.high else "hold_cuts"
+                role = "bits 31:16 full" if cut.high else "hold of the cuts"
+                signals[key] = Gate(counter, role, "inv", [source], new_net(counter, name))
+                gates.append(signals[key])
+        driver = cut.driver[0]
+        gate = Gate(counter, f"cut {index}", "and2" if cut.inactive == 0 else "or2",
+                    [Source(new_net(counter, f"cut_{index}_in"), driver), signals[key]], cut.net)
+        gate.cut = cut
+        gates.append(gate)
+    for bit in counter.hold_bits:
+        net = counter.d[bit]
         driver = netlist.drivers.get(net)
         if not driver or not driver[0]:
             raise PlanError(f"{counter.label}: the D net {net} of bit {bit} has no cell driver")
@@ -867,8 +951,9 @@ def build_hold(counter, netlist):
             raise PlanError(f"{counter.label}: the D net {net} of bit {bit} has other loads than the flop")
         hold_cut = Cut(net, None, list(loads), True, driver, list(loads))
         gate = Gate(counter, f"hold bit {bit}", "hold",
-                    [Source(new_net(counter, f"d_{bit}_in"), driver[0]), holds[bit // size]], net)
+                    [Source(new_net(counter, f"d_{bit}_in"), driver[0]), holds[bit]], net)
         gate.cut = hold_cut
+        gate.cut_in_cone = any(cut.net in counter.bit_cones[bit] for cut in counter.cut)
         gates.append(gate)
     return gates
 
@@ -929,7 +1014,7 @@ def assign_holds(layout, gates, free):
     holds = sorted((gate for gate in gates if gate.kind == "hold"), key=lambda gate: -int(gate.role.split()[-1]))
     for gate in holds:
         ends = [place_of(layout, gate.cut.driver[0])] + [place_of(layout, name) for name, _ in gate.cut.gated_pins()]
-        names = [name for kind in kinds_for(gate.kind) for name in free.get(kind, [])]
+        names = [name for kind in kinds_for(gate.kind, gate) for name in free.get(kind, [])]
         if not names:
             raise PlanError(f"no unused OR-type spare is left for {gate.counter.label} {gate.role}")
         name = min(names, key=lambda name: (sum(distance(layout.components[name][1], end) for end in ends), name))
@@ -941,8 +1026,20 @@ def assign_holds(layout, gates, free):
 def assign(layout, gates, spares):
     """Nearest unused spare for each ready gate, smallest reach first, then moves and swaps."""
     free = {kind: list(names) for kind, names in spares.items()}
+    # the gates of cuts in the increment of a counter held at its D pins lie on its carry chain,
+    # so they come first, each on the spare nearest to its net's driver and loads
+    chain = [gate for gate in gates if gate.cut and gate.kind != "hold" and gate.counter.hold_at_d]
+    for gate in chain:
+        ends = [place_of(layout, gate.cut.driver[0])] + [place_of(layout, name) for name, _ in gate.cut.gated_pins()]
+        names = free.get(gate.kind, [])
+        if not names:
+            raise PlanError(f"no unused {gate.kind} spare ({SPARE_MASTERS[gate.kind]}) is left for "
+                            f"{gate.counter.label} {gate.role}")
+        name = min(names, key=lambda name: (sum(distance(layout.components[name][1], end) for end in ends), name))
+        gate.spare = name
+        free[gate.kind].remove(name)
     # hold gates come last, from the spares that the detect trees and enable gates leave
-    waiting = [gate for gate in gates if gate.kind != "hold"]
+    waiting = [gate for gate in gates if gate.kind != "hold" and gate not in chain]
     while waiting:
         best = None
         for gate in waiting:
@@ -969,7 +1066,7 @@ def assign(layout, gates, spares):
         gate.spare = name
         free[spare_kind(name)].remove(name)
         waiting.remove(gate)
-    fixed = assign_holds(layout, gates, free)
+    fixed = assign_holds(layout, gates, free) + chain
     improve(layout, gates, free, fixed)
 
 
@@ -1050,7 +1147,7 @@ def check_layout(netlist, layout, counters):
     for counter in counters:
         names = set(counter.flops)
         names.update(true[1] for true in counter.true_bits if true)
-        for cut in counter.cut:
+        for cut in counter.cut + ([counter.enable_cut] if counter.enable_cut else []):
             names.update(name for name, _ in cut.loads if name)
             if cut.driver and cut.driver[0]:
                 names.add(cut.driver[0])
@@ -1089,7 +1186,8 @@ def verify(netlist, counter, gates, patterns):
         numbers = counts[counter.register]
         full = lanes_of(numbers, lambda number: number == FULL)
         # a cut net is free, as its driver's side of the cut; a counter held at its D pins keeps
-        # its enable logic whole
+        # its own logic whole, and its cuts, which lie on no path into one another, take their
+        # drivers' values
         free = {} if counter.hold_at_d else {cut.net: rng.getrandbits(LANES) for cut in counter.cut}
         reference = counter.cone.run(dict(values), dict(free))
         signals = {}
@@ -1099,7 +1197,7 @@ def verify(netlist, counter, gates, patterns):
                 if isinstance(source, Gate):
                     inputs.append(signals[source.output])
                 elif gate.cut and index == 0:
-                    inputs.append(reference[gate.cut.net] if gate.kind == "hold" else free[gate.cut.net])
+                    inputs.append(reference[gate.cut.net] if counter.hold_at_d else free[gate.cut.net])
                 else:
                     inputs.append(reference[source.net] if counter.hold_at_d else values[source.net])
             function = HOLD_FUNCTIONS[spare_kind(gate.spare)] if gate.kind == "hold" else GATES[gate.kind][1]
@@ -1110,11 +1208,13 @@ def verify(netlist, counter, gates, patterns):
                 pin_force.update({pin: signals[gate.output] for pin in gate.cut.gated_pins()})
         result = counter.cone.run(dict(values), dict(free), pin_force)
         if counter.hold_at_d:
-            # each D is its hold gate's output, whose first input is the old D logic
+            # each D is its hold gate's output, whose first input is the old D logic as the cuts
+            # leave it, not as it was: a cut may stop the carry of a bit that it does not hold
             result = dict(result)
             for gate in gates:
                 if gate.kind == "hold":
-                    result[gate.output] = signals[gate.output]
+                    function = HOLD_FUNCTIONS[spare_kind(gate.spare)]
+                    result[gate.output] = function(result[gate.cut.net], signals[gate.inputs[1].output]) & MASK
         reset_net, reset_value = counter.reset
         in_reset = reference[reset_net] if reset_value else ~reference[reset_net] & MASK
         hold = full & ~in_reset & MASK
@@ -1246,11 +1346,22 @@ class Plan:
 
 def describe_cut(plan, counter):
     if counter.hold_at_d:
-        cut = counter.cut[0]
-        return (f"``{counter.label}`` is held at its D pins: the enable {literal(cut.net)} stays as it is, "
+        cut = counter.enable_cut
+        text = (f"``{counter.label}`` is held at its D pins: the enable {literal(cut.net)} stays as it is, "
                 "and a gate at each flop ORs \"hold\" (enable, full and not reset) into the bit's D net, "
                 "which is cut at its driver. The detect tree then lies on no path through the counter's "
                 "own enable logic.")
+        if counter.cut:
+            held = set(range(WIDTH)) - set(counter.hold_bits)
+            text += (f" Only bit{'s' if len(counter.hold_bits) > 1 else ''} {bit_ranges(counter.hold_bits)} "
+                     f"take such a gate: bits {bit_ranges(held)} are held by "
+                     f"{plural(len(counter.cut), 'cut')} of the increment logic nearer the D pins, at "
+                     + ", ".join(f"{literal(cut.net)} (active {'high' if cut.inactive == 0 else 'low'}, bits "
+                                 f"{bit_ranges(cut.bits)}{', by the detect of bits 31:16' if cut.high else ''})"
+                                 for cut in counter.cut)
+                     + ", each cut at its driver and gated by \"hold\", where the carry already "
+                     "arrives late, so that \"hold\" adds one gate to the carry chain.")
+        return text
     sentences = []
     flop = plan.netlist.instances[counter.flops[0]]
     if set(flop.cell.inputs()) <= {"CLK", "D", "SE", "SI"}:
@@ -1451,6 +1562,16 @@ def make_plan(arguments):
         find_reset(counter, patterns)
         find_cut(netlist, counter, patterns)
         counter.hold_at_d = counter.label in (arguments.hold_at_d or [])
+        chosen = dict(item.split("=", 1) for item in (arguments.cut or []))
+        if counter.hold_at_d:
+            if len(counter.cut) != 1:
+                raise PlanError(f"{counter.label}: a hold at the D pins needs one enable net, and the plan "
+                                f"found {len(counter.cut)}")
+            counter.enable_cut = counter.cut[0]
+            counter.cut = []
+        if counter.label in chosen:
+            given_cut(netlist, counter, patterns, [net for net in chosen[counter.label].split(",") if net],
+                      partial=counter.hold_at_d)
 
     wanted = {cut.net for counter in counters for cut in counter.cut}
     wanted.update(net for counter in counters for net in detect_nets(counter))
@@ -1458,7 +1579,7 @@ def make_plan(arguments):
         if counter.hold_at_d:
             wanted.update(counter.d)
             wanted.add(counter.reset[0])
-            for cut in counter.cut:
+            for cut in [counter.enable_cut]:
                 driver = netlist.drivers.get(cut.net)
                 if driver and driver[0]:
                     wanted.update(net for net in netlist.instances[driver[0]].pins.values())
@@ -1554,6 +1675,9 @@ def main(argv=None):
     parser.add_argument("--hold-at-d", action="append", metavar="COUNTER",
                         help="hold this counter (FRAMING_ERRORS or CONFIG_ERRORS) by a gate at each D pin "
                              "instead of a cut in its enable")
+    parser.add_argument("--cut", action="append", metavar="COUNTER=NET[,NET...]",
+                        help="cut this counter's enable logic at these nets, each at its driver, instead of "
+                             "at the net that the plan picks")
     flow_home = os.environ.get("FLOW_HOME", "")
     parser.add_argument("--liberty", default=f"{flow_home}/platforms/asap7/lib/NLDM" if flow_home else "",
                         help="folder of the ASAP7 NLDM Liberty files")
@@ -1579,6 +1703,9 @@ def main(argv=None):
                          f"{'the driver' if cut.driver_cut else plural(len(cut.moved), 'load pin')})"
                          for cut in counter.cut)
         cells = len([gate for gate in plan.gates if gate.counter is counter])
+        if counter.hold_at_d:
+            cuts = (f"none in the enable {counter.enable_cut.net}, held at the D pins of bits "
+                    f"{bit_ranges(counter.hold_bits)}" + (f", cut {cuts}" if cuts else ""))
         print(f"{counter.label}: reset {counter.reset[0]}, cut {cuts}, {cells} cells")
     longest, total = objective(plan.layout, plan.gates)
     print(f"longest distance {um(longest)} um, total {um(total)} um; wrote {label(output)}")

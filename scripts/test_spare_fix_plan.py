@@ -2,6 +2,7 @@
 import argparse
 import contextlib
 import io
+import json
 import pathlib
 import re
 import sys
@@ -196,6 +197,24 @@ def shared_d(instances):
     return instances
 
 
+def lookahead_nine(instances):
+    """Bit 9's carry also comes from a lookahead term that is 0 at all ones, so that a cut in the
+    chain below bit 9 stops its carry at all ones without holding it."""
+    for _, name, pins, _ in instances:
+        if name == "fe_sum_9":
+            pins["B"] = "fe_c9_any"
+    place = (20.0, 16.0)
+    instances.append(("AND4x1" + CELL, "fe_la_a", {"A": "framing_error", "B": "fe_q_0", "C": "fe_q_1", "D": "fe_q_2",
+                                                   "Y": "fe_la_a"}, place))
+    instances.append(("AND4x1" + CELL, "fe_la_b", {"A": "fe_q_3", "B": "fe_q_4", "C": "fe_q_5", "D": "fe_q_6",
+                                                   "Y": "fe_la_b"}, place))
+    instances.append(("AND4x1" + CELL, "fe_la_9", {"A": "fe_la_a", "B": "fe_la_b", "C": "fe_q_7", "D": "fe_q_8",
+                                                   "Y": "fe_la_9"}, place))
+    instances.append(("AND2x2" + CELL, "fe_la_t", {"A": "fe_la_9", "B": "fe_qn_9", "Y": "fe_la_t"}, place))
+    instances.append(("OR2x2" + CELL, "fe_c9_or", {"A": "fe_c_9", "B": "fe_la_t", "Y": "fe_c9_any"}, place))
+    return instances
+
+
 def run(netlist, layout, output, *options):
     errors = io.StringIO()
     with contextlib.redirect_stdout(io.StringIO()), contextlib.redirect_stderr(errors):
@@ -250,6 +269,76 @@ def hold_cases(folder):
     print(f"{'pass' if good else 'FAIL'}: a hold gate that ANDs fails the simulation ({message or 'no error'})")
     failures += not good
     return failures, 4
+
+
+def cut_cases(folder):
+    """FRAMING_ERRORS held at the D pins of its low bits and by a cut of its carry chain above:
+    the plan passes, and the generator refuses nested cuts, a cut net with a load outside the
+    counter and a cut gate that lets the carry through."""
+    failures = 0
+    netlist, layout = folder / "hold.v", folder / "hold.def"
+    mixed = ["--hold-at-d", "FRAMING_ERRORS", "--cut", "FRAMING_ERRORS=fe_c_20"]
+    output, patch = folder / "mixed.rst", folder / "mixed.json"
+    status, message = run(netlist, layout, output, *mixed, "--patch", str(patch))
+    text = output.read_text() if output.exists() else ""
+    cuts = patch.read_text().count('"kind": "cut"') if patch.exists() else 0
+    good = (status == 0 and "Only bits 0 to 19 take such a gate" in text and "``fe_c_20`` (active high, bits "
+            "20 to 31)" in text and cuts == 22)
+    print(f"{'pass' if good else 'FAIL'}: FRAMING_ERRORS held at the D pins of bits 0 to 19 and by a cut at "
+          f"fe_c_20, 20 D nets, the chain and the CONFIG_ERRORS enable cut ({cuts} cut nets; "
+          f"{message or 'no error'})")
+    failures += not good
+
+    cases = [("nested cuts", "FRAMING_ERRORS=fe_c_10,fe_c_20", "lies on a path into the cut"),
+             ("a cut net with a load outside the counter", "FRAMING_ERRORS=framing_error",
+              "has loads outside the counter's own logic")]
+    for name, cut, expected in cases:
+        output = folder / "mixed_broken.rst"
+        output.unlink(missing_ok=True)
+        status, message = run(netlist, layout, output, "--hold-at-d", "FRAMING_ERRORS", "--cut", cut)
+        good = status == 1 and expected in message and not output.exists()
+        print(f"{'pass' if good else 'FAIL'}: a plan with {name} fails ({message or 'no error'})")
+        failures += not good
+
+    # a cut at fe_c_2 holds bits 2 to 8 and 10 to 31 and stops bit 9's carry at all ones: bit 9's
+    # hold gate must not be an XOR2, and the simulation must see the cut when one is
+    instances = lookahead_nine(build())
+    write_netlist(instances, folder / "lookahead.v")
+    write_layout(instances, folder / "lookahead.def", clusters=24)
+    chain = ["--hold-at-d", "FRAMING_ERRORS", "--cut", "FRAMING_ERRORS=fe_c_2"]
+    output, patch = folder / "lookahead.rst", folder / "lookahead.json"
+    status, message = run(folder / "lookahead.v", folder / "lookahead.def", output, *chain, "--patch", str(patch))
+    cells = json.loads(patch.read_text())["cells"] if status == 0 and patch.exists() else []
+    masters = [cell["master"] for cell in cells if cell["gate"] == "hold bit 9"]
+    text = output.read_text() if output.exists() else ""
+    good = (status == 0 and "held at its D pins" in text and "Only bits 0 to 1 and 9 take such a gate" in text
+            and len(masters) == 1 and not masters[0].startswith("XOR2"))
+    print(f"{'pass' if good else 'FAIL'}: a cut below a bit that it does not hold gives that bit an OR-type hold "
+          f"gate ({', '.join(masters) or 'none'}; {message or 'no error'})")
+    failures += not good
+    kinds_for = spare_fix_plan.kinds_for
+    spare_fix_plan.kinds_for = lambda kind, gate=None: ["xor2"] if kind == "hold" else [kind]
+    try:
+        output = folder / "lookahead_xor.rst"
+        status, message = run(folder / "lookahead.v", folder / "lookahead.def", output, *chain)
+    finally:
+        spare_fix_plan.kinds_for = kinds_for
+    good = status == 1 and "bit 9 becomes 0 at count 0xffffffff" in message and not output.exists()
+    print(f"{'pass' if good else 'FAIL'}: an XOR2 hold gate on that bit fails the simulation ({message or 'no error'})")
+    failures += not good
+
+    pins, function = spare_fix_plan.GATES["and2"]
+    spare_fix_plan.GATES["and2"] = (pins, lambda a, b: a)
+    try:
+        output = folder / "mixed_through.rst"
+        status, message = run(netlist, layout, output, *mixed)
+    finally:
+        spare_fix_plan.GATES["and2"] = (pins, function)
+    good = (status == 1 and "FRAMING_ERRORS: with the planned gates bit" in message and not output.exists())
+    print(f"{'pass' if good else 'FAIL'}: a cut gate that lets the carry through fails the simulation "
+          f"({message or 'no error'})")
+    failures += not good
+    return failures, 6
 
 
 def main():
@@ -322,7 +411,9 @@ def main():
             failures += not good
         hold_failures, hold_count = hold_cases(folder)
         failures += hold_failures
-    total = 3 + len(broken) + hold_count
+        cut_failures, cut_count = cut_cases(folder)
+        failures += cut_failures
+    total = 3 + len(broken) + hold_count + cut_count
     print(f"{failures} of {total} cases failed" if failures else f"all {total} cases pass")
     return 1 if failures else 0
 

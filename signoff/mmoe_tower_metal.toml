@@ -79,8 +79,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch's nets: 59 new, 66 branched (64 counter bits, the FRAMING_ERRORS enable and the reset),
-# 33 cut (32 FRAMING_ERRORS D nets and the CONFIG_ERRORS enable) and the tie nets of 13 clusters
+# The patch's nets: 35 new, 66 branched (64 counter bits, the FRAMING_ERRORS enable's low form and
+# the reset), 11 cut (8 FRAMING_ERRORS D nets, two carries of its increment and the CONFIG_ERRORS
+# enable) and the tie nets of 11 clusters
 [[goal]]
 figure = "nets_rerouted"
-max = 171
+max = 123
