@@ -18,12 +18,13 @@ METAL_PLAN         := $(METAL_RESULTS)/plan
 # increment, so a detect tree ahead of it lies on the carry chain and missed setup by 219 ps
 # (run metal-09)
 METAL_HOLD_AT_D    := FRAMING_ERRORS
-# Bits 1 to 8 and 16 to 31 are held instead by cuts of the increment nearer the D pins
-# (runs metal-13 to metal-16): _017615_, the carry into bit 1, has 256 ps of setup in 1.2,
-# more than "hold" adds to it, and _026067_, the carry into bit 16, takes the detect of bits
-# 31:16 alone (@high), which arrives before it, so that only the OR2 joins bit 31's path.
-# Bits 0 and 9 to 15 keep their gates at the D pins.
-METAL_CUTS         := FRAMING_ERRORS=_017615_,_026067_@high
+# Bits 4 to 8 and 16 to 31 are held instead by cuts of the increment nearer the D pins
+# (runs metal-13 to metal-16). _026043_, the carry into bit 4, arrives late enough that
+# "hold" leaves its paths +134 ps with the fix's wires at zero length; _026067_, the carry
+# into bit 16, is gated by the detect of bits 31:16 alone, and its driver's side stands for
+# the enable and bits 15:0 all ones in "hold" (@carry), so that bits 15:0 need no detect tree
+# and their QN nets no branch. Bits 0 to 3 and 9 to 15 keep their gates at the D pins.
+METAL_CUTS         := FRAMING_ERRORS=_026043_,_026067_@carry
 # Branches that start on their net's nearest pin: on its wire, the router left line-end
 # faults beside held neighbours that it could not clear (run metal-05)
 METAL_PIN_TAPS     := _000711_ _000723_ _000721_ _000693_ _000685_ _000681_ _000695_

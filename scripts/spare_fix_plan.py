@@ -448,6 +448,7 @@ class Cut:
         self.loads = loads
         self.bits = set(range(WIDTH))
         self.high = False         # gated by the detect of bits 31:16 alone
+        self.carry = False        # its driver's side also stands for the enable and bits 15:0 all ones
 
     @property
     def changes(self):
@@ -664,11 +665,11 @@ def given_cut(netlist, counter, patterns, nets, partial=False):
     cuts = []
     for item in nets:
         net, _, source = item.partition("@")
-        if source not in ("", "high"):
-            raise PlanError(f"{counter.label}: {item}: a cut takes \"hold\" or, with @high, the detect of "
-                            "bits 31:16 only")
+        if source not in ("", "high", "carry"):
+            raise PlanError(f"{counter.label}: {item}: a cut takes \"hold\" or, with @high or @carry, the "
+                            "detect of bits 31:16 only")
         if source and not partial:
-            raise PlanError(f"{counter.label}: {item}: @high needs a counter held at its D pins")
+            raise PlanError(f"{counter.label}: {item}: @{source} needs a counter held at its D pins")
         if net not in counter.cone.nets:
             raise PlanError(f"{counter.label}: {net} is not a net of the logic of its D pins")
         best = None
@@ -685,7 +686,10 @@ def given_cut(netlist, counter, patterns, nets, partial=False):
         if best is None:
             raise PlanError(f"{counter.label}: forcing {net} high or low holds no bit")
         best.high = bool(source)
+        best.carry = source == "carry"
         cuts.append(best)
+    if sum(cut.carry for cut in cuts) > 1:
+        raise PlanError(f"{counter.label}: only one cut can stand for the low half's detect (@carry)")
     held = control(counter, patterns, cuts)
     if partial:
         for cut in cuts:
@@ -806,6 +810,8 @@ def detect_levels(counter, halves):
     gates = []
     second = []
     for half, kind in enumerate(halves):
+        if kind is None:
+            continue
         level = []
         for group in range(half * 4, half * 4 + 4):
             bits = range(group * 4, group * 4 + 4)
@@ -879,8 +885,13 @@ def build_hold(counter, netlist):
     stays off the counter's own paths, which in a counter whose enable is the carry-in of its
     increment run through the whole carry chain.
     """
-    gates, second = detect_levels(counter, ("or4", "or4"))
+    carry = [cut for cut in counter.cut if cut.carry]
+    # a carry into bit 16 or above is active only while the enable is and every bit below it
+    # is one, so its driver's side, before the cut, stands for the low half's detect and the
+    # enable, and only bits 31:16 take a detect tree
+    gates, second = detect_levels(counter, (None, "or4") if carry else ("or4", "or4"))
     cut = counter.enable_cut
+    cut_sources = [Source(new_net(counter, f"cut_{index}_in"), cut.driver[0]) for index, cut in enumerate(counter.cut)]
 
     def source(net):
         driver = netlist.drivers.get(net)
@@ -900,16 +911,24 @@ def build_hold(counter, netlist):
         inverter = Gate(counter, f"{net} inverted", "inv", [source(net)], new_net(counter, f"{net.strip('_')}_n"))
         return inverter, [inverter]
 
-    enable_low, added = low_form(cut.net, 0 if cut.inactive == 1 else 1)
-    gates.extend(added)
     reset_net, reset_value = counter.reset
     if reset_value == 1:
         reset_high = source(reset_net)
     else:
         reset_high = Gate(counter, "reset inverted", "inv", [source(reset_net)], new_net(counter, "reset"))
         gates.append(reset_high)
-    low, high = second
-    keep = Gate(counter, "not hold", "or4", [enable_low, low, high, reset_high], new_net(counter, "not_hold"))
+    if carry:
+        high = second[0]
+        carry_low = cut_sources[counter.cut.index(carry[0])]
+        if carry[0].inactive == 0:
+            carry_low = Gate(counter, "carry inverted", "inv", [carry_low], new_net(counter, "carry_n"))
+            gates.append(carry_low)
+        keep = Gate(counter, "not hold", "or4", [carry_low, high, reset_high, carry_low], new_net(counter, "not_hold"))
+    else:
+        enable_low, added = low_form(cut.net, 0 if cut.inactive == 1 else 1)
+        gates.extend(added)
+        low, high = second
+        keep = Gate(counter, "not hold", "or4", [enable_low, low, high, reset_high], new_net(counter, "not_hold"))
     gates.append(keep)
     size = WIDTH // HOLD_GROUPS
     groups = [counter.hold_bits[start:start + size] for start in range(0, len(counter.hold_bits), size)]
@@ -936,9 +955,8 @@ def build_hold(counter, netlist):
                 role = "bits 31:16 full" if cut.high else "hold of the cuts"
                 signals[key] = Gate(counter, role, "inv", [source], new_net(counter, name))
                 gates.append(signals[key])
-        driver = cut.driver[0]
         gate = Gate(counter, f"cut {index}", "and2" if cut.inactive == 0 else "or2",
-                    [Source(new_net(counter, f"cut_{index}_in"), driver), signals[key]], cut.net)
+                    [cut_sources[index], signals[key]], cut.net)
         gate.cut = cut
         gates.append(gate)
     for bit in counter.hold_bits:
@@ -1190,6 +1208,8 @@ def verify(netlist, counter, gates, patterns):
         # drivers' values
         free = {} if counter.hold_at_d else {cut.net: rng.getrandbits(LANES) for cut in counter.cut}
         reference = counter.cone.run(dict(values), dict(free))
+        # the driver's side of a cut is its net's value before the cut
+        aliases = {gate.inputs[0].net: gate.cut.net for gate in gates if gate.cut and gate.kind != "hold"}
         signals = {}
         for gate in gates:
             inputs = []
@@ -1199,7 +1219,8 @@ def verify(netlist, counter, gates, patterns):
                 elif gate.cut and index == 0:
                     inputs.append(reference[gate.cut.net] if counter.hold_at_d else free[gate.cut.net])
                 else:
-                    inputs.append(reference[source.net] if counter.hold_at_d else values[source.net])
+                    inputs.append(reference[aliases.get(source.net, source.net)] if counter.hold_at_d
+                                  else values[source.net])
             function = HOLD_FUNCTIONS[spare_kind(gate.spare)] if gate.kind == "hold" else GATES[gate.kind][1]
             signals[gate.output] = function(*inputs) & MASK
         pin_force = {}
@@ -1357,7 +1378,8 @@ def describe_cut(plan, counter):
                      f"take such a gate: bits {bit_ranges(held)} are held by "
                      f"{plural(len(counter.cut), 'cut')} of the increment logic nearer the D pins, at "
                      + ", ".join(f"{literal(cut.net)} (active {'high' if cut.inactive == 0 else 'low'}, bits "
-                                 f"{bit_ranges(cut.bits)}{', by the detect of bits 31:16' if cut.high else ''})"
+                                 f"{bit_ranges(cut.bits)}{', by the detect of bits 31:16' if cut.high else ''}"
+                                 f"{', whose driver side also stands for the enable and bits 15:0 all ones in hold' if cut.carry else ''})"
                                  for cut in counter.cut)
                      + ", each cut at its driver and gated by \"hold\", where the carry already "
                      "arrives late, so that \"hold\" adds one gate to the carry chain.")
@@ -1451,16 +1473,18 @@ def render(plan):
         first = {gate.role: gate for gate in own if gate.role.startswith("group ")}
         rows = []
         for bit in range(WIDTH):
-            gate = first[f"group {bit // 4}"]
+            gate = first.get(f"group {bit // 4}")
             true = counter.true_bits[bit]
-            used = true[0] if gate.kind == "and4" else counter.qn[bit]
+            used = "none" if gate is None else literal(true[0] if gate.kind == "and4" else counter.qn[bit])
             rows.append([bit // 4 if bit % 4 == 0 else "", bit, literal(counter.flops[bit]),
-                         literal(counter.qn[bit]), literal(true[0]) if true else "none", literal(used)])
+                         literal(counter.qn[bit]), literal(true[0]) if true else "none", used])
         lines.extend(table(["Group", "Bit", "Flop", "QN net", "True bit", "Detect input"], rows))
         lines.append("The first level of each group was chosen as follows.")
         lines.append("")
         for group in range(GROUPS):
-            lines.append(f"* Group {group} (bits {group * 4 + 3}:{group * 4}): {plan.reasons[counter.register][group]}")
+            reason = (plan.reasons[counter.register][group] if f"group {group}" in first else
+                      "no gate: the carry of the increment cut with @carry stands for these bits.")
+            lines.append(f"* Group {group} (bits {group * 4 + 3}:{group * 4}): {reason}")
         lines.append("")
 
         heading(lines, "Gates", "~")
@@ -1616,6 +1640,8 @@ def patch_data(plan):
     branched = {}
     cut_nets = []
     ties = {}
+    # the driver's side of a cut is a new net, which other gates may take too
+    cut_inputs = {gate.inputs[0].net for gate in plan.gates if gate.cut}
     for gate in plan.gates:
         if gate.cut and not gate.cut.driver_cut:
             raise PlanError(f"{gate.counter.label}: the patch carries only cuts at the driver, and "
@@ -1628,6 +1654,8 @@ def patch_data(plan):
             elif gate.cut and source is gate.inputs[0]:
                 net = fix_net(source.net)
                 new_nets.setdefault(net, []).append(list(gate.cut.driver))
+            elif source.net in cut_inputs:
+                net = fix_net(source.net)
             else:
                 net = source.net
                 branched.setdefault(net, []).append([gate.spare, pin])

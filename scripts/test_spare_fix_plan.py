@@ -327,6 +327,27 @@ def cut_cases(folder):
     print(f"{'pass' if good else 'FAIL'}: an XOR2 hold gate on that bit fails the simulation ({message or 'no error'})")
     failures += not good
 
+    # a carry into bit 16 or above stands for the enable and the low bits: fe_c_20 may, while a
+    # carry into bit 10 with the detect of bits 31:16 alone holds counts whose bits 15:10 are
+    # not all ones
+    output, patch = folder / "carry.rst", folder / "carry.json"
+    status, message = run(netlist, layout, output, "--hold-at-d", "FRAMING_ERRORS", "--cut",
+                          "FRAMING_ERRORS=fe_c_20@carry", "--patch", str(patch))
+    data = json.loads(patch.read_text()) if status == 0 and patch.exists() else {"cells": []}
+    groups = sorted(cell["gate"] for cell in data["cells"] if cell["counter"] == "FRAMING_ERRORS"
+                    and cell["gate"].startswith("group "))
+    good = status == 0 and groups == ["group 4", "group 5", "group 6", "group 7"]
+    print(f"{'pass' if good else 'FAIL'}: a cut at the carry into bit 20 with @carry leaves the detect of bits "
+          f"31:16 only ({', '.join(groups) or 'none'}; {message or 'no error'})")
+    failures += not good
+    output = folder / "carry_low.rst"
+    status, message = run(netlist, layout, output, "--hold-at-d", "FRAMING_ERRORS", "--cut",
+                          "FRAMING_ERRORS=fe_c_10@carry")
+    good = status == 1 and "FRAMING_ERRORS: with the planned gates bit" in message and not output.exists()
+    print(f"{'pass' if good else 'FAIL'}: a carry into bit 10 with @carry fails the simulation "
+          f"({message or 'no error'})")
+    failures += not good
+
     pins, function = spare_fix_plan.GATES["and2"]
     spare_fix_plan.GATES["and2"] = (pins, lambda a, b: a)
     try:
@@ -338,7 +359,7 @@ def cut_cases(folder):
     print(f"{'pass' if good else 'FAIL'}: a cut gate that lets the carry through fails the simulation "
           f"({message or 'no error'})")
     failures += not good
-    return failures, 6
+    return failures, 8
 
 
 def main():

@@ -79,9 +79,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch's nets: 35 new, 66 branched (64 counter bits, the FRAMING_ERRORS enable's low form and
-# the reset), 11 cut (8 FRAMING_ERRORS D nets, two carries of its increment and the CONFIG_ERRORS
-# enable) and the tie nets of 11 clusters
+# The patch's nets: 35 new, 49 branched (the QN nets of FRAMING_ERRORS bits 31:16 and of every
+# CONFIG_ERRORS bit, and the reset), 14 cut (11 FRAMING_ERRORS D nets, two carries of its
+# increment and the CONFIG_ERRORS enable) and the tie nets of 9 clusters
 [[goal]]
 figure = "nets_rerouted"
-max = 123
+max = 107
