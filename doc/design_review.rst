@@ -359,9 +359,11 @@ unless they name the second.
        mutants fail the test); ``make metal-counter-case-base`` (the case
        fails on the 1.2 netlist, where both counters wrap); the case on the
        routed netlist of run metal-09 and on the 1.2 netlist with the
-       second plan's patch connected (``make metal-counter-case-plan``),
-       both stopping at 0xFFFFFFFF; sign-off groups design, bench, coverage
-       and mutants on the 1.2.1 RTL
+       current patch connected (``make metal-counter-case-plan``), both
+       stopping at 0xFFFFFFFF; the case also failed on a variant patch
+       whose fault the plan's simulation had missed (run metal-14);
+       sign-off groups design, bench, coverage and mutants on the 1.2.1
+       RTL
    * - F2
      - 1.2's tie nets run through the spare pins, so taking out a used
        pin's stub cuts off the tie pins behind it, and a cut net with 19
@@ -377,8 +379,8 @@ unless they name the second.
        among 10,767 new shapes); sign-off of the same layout (run
        signoff-metal-probe-01): lvs passed, and routing found one V2 cut
        of a branch too close to a cut of its own held wiring, which the
-       route step now counts; the second plan's route is open (runs
-       metal-10 and metal-11)
+       route step now counts; the later plans' routes are open (runs
+       metal-10 to metal-17)
    * - F3
      - 1.2's ``axi_clk`` to ``clk`` setup at SS is +27.8 ps, at the chip's
        bar, the guard list skipped paths between clocks, and the

@@ -701,7 +701,8 @@ is the 1.2.1 RTL synthesized (``make metal-synth``).
 Status: the function passes its tests, but no 1.2.1 layout meets both
 setup and the router's rules yet, so 1.2.1 is not signed off (Timing and
 Route, below, and the record "Release 1.2.1: metal fix stage on the 1.2
-layout").
+layout"). The current patch routes to about 50 violations among the counter
+flops on M1 to M3.
 
 Patch
 ~~~~~
@@ -717,36 +718,57 @@ committed patch is not what the generator gives on the 1.2 layout. The
 generator simulates each counter's logic with the planned gates on 16,384
 patterns.
 
-Detect trees: for each counter, eight OR4x1 take the ``QN`` nets of four
-bits each and are low when their four bits are all ones, and an OR4x1
-joins each half (bits 15:0 and 31:16).
+Detect trees: for ``CONFIG_ERRORS``, eight OR4x1 take the ``QN`` nets of
+four bits each and are low when their four bits are all ones, and an OR4x1
+joins each half (bits 15:0 and 31:16). ``FRAMING_ERRORS`` has the tree of
+bits 31:16 only (below).
 
 ``CONFIG_ERRORS`` is held at its enable. The net ``_034957_`` (active low,
 19 loads, driven by the OR4x2 ``_075118_``) is cut at its driver; a NOR2x1
 gives "full" from the two halves, and an OR2x2 (``spare_c10_or2_0``) ORs it
 into the enable.
 
-``FRAMING_ERRORS`` is held at its D pins. Its enable ``_017346_`` is the
-carry-in of the counter's increment (Timing), so it stays as it is. An
-OR4x1 takes the enable's low form (``_007907_``, the input of the
-enable's inverter ``_058741_``), the two halves' "not full" and the reset
-``_007885_``, and is low only to hold; four INVx1 give "hold" to eight
-bits each; and at each flop a hold gate puts "hold" into the bit's D
-net, which is cut at its driver: an OR2x2, an AO21x1 with "hold" on both
-inputs of its AND, an OR4x1 with two inputs left tied low, or an XOR2x1,
-which serves because while "hold" is high the old D of every bit is 0 (the
-increment wraps from all ones). While the counter holds all ones every D
-is then 1, the value that it holds, and reset still clears it. The hold
-gates take the nearest unused spare of these types from bit 31 down,
-after the detect trees and the ``CONFIG_ERRORS`` gates have their spares,
-since the increment's carry reaches the upper bits last; the farthest lies
-31.9 um from its flop.
+``FRAMING_ERRORS`` is held by two cuts of its increment and at the D pins
+of the other bits (``METAL_HOLD_AT_D`` and ``METAL_CUTS`` in
+``flow/metal.mk``). Its enable ``_017346_`` is the carry-in of the
+increment (Timing), so it stays as it is.
 
-The patch takes 59 spares in 13 clusters: 23 OR4x1, 12 AO21x1, 10 XOR2x1,
-9 OR2x2, 4 INVx1 and 1 NOR2x1, and names 171 nets: 59 new, 66 branched
-(the 64 counter bits' ``QN`` nets, ``_007907_`` and ``_007885_``), 33 cut
-(the 32 D nets of ``FRAMING_ERRORS`` and ``_034957_``) and 13 tie nets. The
-spare table of the hand-off set is to mark each used cell with its gate.
+* "Not hold", an OR4x1, is low only to hold. It takes the net of the carry
+  into bit 16, ``_026067_``, on its driver's side of the cut (low while the
+  enable is active and bits 15:0 are all ones), the detect of bits 31:16,
+  and the reset ``_007885_``; its fourth input takes the carry again. A
+  carry into bit 16 is active only while the enable is and every bit below
+  it is one, so bits 15:0 need no detect tree and their ``QN`` nets no
+  branch.
+* The carry into bit 16, ``_026067_`` (active low, driven by the OR3x1
+  ``_067001_``), is cut at its driver, and an OR2x2 ORs "bits 31:16 full"
+  (an INVx1 on that half's detect) into it: bits 16 to 31 hold.
+* The carry into bit 4, ``_026043_`` (active low, driven by the OR2x2
+  ``_066977_``), is cut at its driver, and an OR2x2 ORs "hold" into it:
+  bits 4 to 8 hold.
+* Bits 0 to 3 and 9 to 15 take a hold gate on their D net, which is cut at
+  its driver: an OR2x2, an AO21x1 with "hold" on both inputs of its AND, an
+  OR4x1 with two inputs left tied low, or an XOR2x1, which serves because
+  while "hold" is high the old D of such a bit is 0 (the increment wraps
+  from all ones), unless a cut stops its carry, in which case the bit takes
+  no XOR2x1. Two INVx1 give "hold" to these bits.
+
+While the counter holds all ones every D is then 1, the value that it
+holds, and reset still clears it. The gates of the cuts take the spare
+nearest to their net first, the detect trees and ``CONFIG_ERRORS``'s gates
+follow, and the hold gates take the nearest unused spare of their types
+from bit 15 down. The generator's simulation gives each hold gate the old
+D as the cuts leave it; a plan in which a cut stopped the carry of bits 10
+and 13 under XOR2x1 hold gates had passed an earlier form of it and failed
+the gate-level case (run metal-14).
+
+The patch takes 35 spares in 9 clusters: 16 OR4x1, 5 OR2x2, 5 AO21x1,
+4 INVx1, 4 XOR2x1 and 1 NOR2x1, and names 107 nets: 35 new, 49 branched
+(the ``QN`` nets of ``FRAMING_ERRORS`` bits 31:16 and of every
+``CONFIG_ERRORS`` bit, and ``_007885_``), 14 cut (the D nets of 11
+``FRAMING_ERRORS`` bits, ``_026043_``, ``_026067_`` and ``_034957_``) and 9
+tie nets. The spare table of the hand-off set is to mark each used cell
+with its gate.
 
 Timing
 ~~~~~~
@@ -780,8 +802,17 @@ one gate earlier on the same path. Holding the bits at their D pins keeps
 the tree off the carry chain: with 1.2's parasitics, in which the fix's
 wires have no length, the worst fix path is then +72.5 ps into bit 31,
 where 1.2 has +101.3 ps, since the hold gate sits on bit 31's own path.
-No fix in metal can leave that path at +100 ps, so the +100 ps bar is
-listed as open (``signoff/pending``).
+
+A one-off timing session on the 1.2 final database gave the arrival of
+each carry of the increment at SS: from 591 ps into bit 9 to 1,093 ps into
+bit 31, with +101.3 ps along the chain, while "hold" arrives at about 750
+to 850 ps with no wire. A cut whose carry arrives after "hold" costs the
+chain only its gate. With 1.2's parasitics and the fix's wires at zero
+length, the current patch gives +59.8 ps into bit 31 (the OR2x2 on the
+carry into bit 16 and the branch loads on the flops' ``QN``), +134.4 ps
+through the cut into bit 4 and +144.1 ps through the ``CONFIG_ERRORS`` fix
+inside ``clk``. No fix in metal can leave bit 31's path at +100 ps, so the
++100 ps bar is listed as open (``signoff/pending``).
 
 Route
 ~~~~~
@@ -823,7 +854,12 @@ of the same net, which the route step now counts. The hold plan does not
 route yet: its 64 wires between the flop columns and the hold gates crowd
 M2 and M3 among the counter flops; even with no keep-out the global route
 overflows and the detailed route ends with about 100 violations (runs
-metal-10 and metal-11).
+metal-10 and metal-11). The cuts of the increment and the carry into bit
+16 as the low half's detect take 24 of those wires and 16 branches away;
+the route then ends between 50 and 70 violations, most of them between
+the new wires of the hold gates of bits 0 to 3 and 9 to 15, the branches
+of ``CONFIG_ERRORS``'s low bits and its enable's cut, between x = 88 and
+96 um and y = 75 and 86 um (runs metal-13 to metal-17).
 
 Speed grade 1125
 ----------------

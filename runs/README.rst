@@ -507,3 +507,59 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 1
      - 31
      - 8174.3
+   * - metal-13, cuts of the increment at _017616_ and _026077_, gates at 13 D pins (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1
+     - 111
+     - 8174.3
+   * - metal-14, three variants of the cuts, by hand (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1
+     - 80 to 183
+     - 8174.3
+   * - metal-14, probe: the third variant without the guarded nets' keep-outs (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 3
+     - 113
+     - 8174.3
+   * - metal-14, probe: the third variant with M4 as a routing layer, not allowed (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1
+     - 14
+     - 8174.3
+   * - metal-15, the carry into bit 16 as the low half's detect, by hand (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1
+     - 56
+     - 8174.3
+   * - metal-16, starts of the new wires, five runs by hand (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1 to 5
+     - 51 to 70
+     - 8174.3
+   * - metal-17, the stage on commit 463531b (metal_layout)
+     - detailed route, failed
+     - -
+     - -
+     - -
+     - 1
+     - 56
+     - 8174.3

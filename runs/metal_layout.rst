@@ -294,3 +294,106 @@ them the ``QN`` nets of the low counter bits (``_000673_``, ``_000677_``,
 no layout of 1.2.1; it shows that the hold plan's wires nearly fit with one
 more layer, where on M1 to M3 they end at 1,300 violations with the same
 keep-outs.
+
+metal-13: cuts of the increment nearer the D pins
+-------------------------------------------------
+
+The build was made anew from the committed files (the 1.2 final DEF and the
+plan of ``metal/counter_fix.json`` came out as before). A one-off timing
+session on the 1.2 final database and parasitics gave, for every net of the
+``FRAMING_ERRORS`` D logic that holds some bits when forced (45 nets, found
+with the plan's own simulator), its arrival and the slack through it at SS.
+The carry chain into bits 9 to 31 has +101.3 ps along its length, and its
+nets arrive from 591 ps (into bit 9) to 1,093 ps (into bit 31); the detect
+tree's "hold" arrives at about 750 to 850 ps with no wire. A cut whose
+carry arrives after "hold" costs that path only its gate, so the plan's
+generator now takes cuts of the increment (``--cut``): the bits that they
+hold lose their D pin gates.
+
+``make metal-flow`` with cuts at ``_017616_`` (bits 2 to 8) and
+``_026077_`` (bits 20 to 31) and gates at the D pins of bits 0, 1 and 9 to
+19 (41 spares, 134 nets; not committed) ended the global route with the
+congestion table at 0 (the router's own overflow line: 2 tracks) and the
+detailed route at 111 violations after the rip-up rounds, against about
+1,300 for the D pin plan with the same keep-outs.
+
+metal-14: variants of the cuts, and a fault of the plan's simulation
+--------------------------------------------------------------------
+
+Three variants ran side by side by hand, in folders outside the build tree
+with the step's scripts and 4 threads each:
+
+==============================================  ==========  ==========  ===========
+Cuts (gates at the D pins of the other bits)    Spares      Nets        Violations
+==============================================  ==========  ==========  ===========
+``_017616_``, ``_026077_@high`` (0, 1, 9-19)    41          134         183
+``_017616_``, ``_026067_@high`` (0, 1, 9-15)    37          126         99
+``_017615_``, ``_026067_@high`` (0, 9-15)       35          123         80
+==============================================  ==========  ==========  ===========
+
+``@high`` gates the cut with the detect of bits 31:16 alone, which arrives
+a level earlier; a carry into bit 16 or above is active only while every
+bit below it is one. The gate-level case of the second variant, on the
+patched 1.2 netlist, failed (``FRAMING_ERRORS`` read ffff8001 after five
+errors from fffffffd) though the plan's simulation had passed: the cut at
+``_017616_`` stops the carry of bits 10 and 13 at all ones without holding
+them, and their XOR2x1 hold gates rely on an old D of 0; the simulation had
+fed each hold gate the old D of the unmodified netlist. The simulation now
+feeds it the old D as the cuts leave it, and a bit whose D logic takes a
+cut net gets no XOR2x1 (commit ``98b34c2``, with self-test cases that fail
+on each fault). The third variant was committed.
+
+On the third variant, the route without the keep-outs of the guarded nets
+(crossing nets and clock wires kept) ended at 113 violations, so those
+keep-outs are not the cause; a probe with M4 and V3 as well, which the
+frozen layers bar, ended at 14 after 34 minutes.
+
+metal-15: the carry into bit 16 as the low half's detect
+--------------------------------------------------------
+
+The remaining violations lay at the low bits of both counters, on the
+branches of their ``QN`` nets and the new wires of the hold gates. With a
+cut at ``_026067_`` (the carry into bit 16, @carry), the cut's driver side
+stands for the enable and bits 15:0 all ones in "hold", so bits 15:0 of
+``FRAMING_ERRORS`` need no detect tree and their ``QN`` nets no branch.
+With cuts at ``_026043_`` (bits 4 to 8) and ``_026067_@carry`` and gates at
+the D pins of bits 0 to 3 and 9 to 15 the patch has 35 spares and 107 nets;
+the gate-level case on the patched 1.2 netlist passes, and with 1.2's
+parasitics and no fix wiring the worst fix path is +59.8 ps (into bit 31)
+and the cut into bit 4 leaves +134.4 ps. The route, by hand as above,
+ended at 56 violations (36 in the last rip-up round) on 14 to 29 nets
+(commit ``463531b``).
+
+metal-16: starts of the new wires
+---------------------------------
+
+Three more by hand, none better than metal-15:
+
+* without the seven pin starts of ``METAL_PIN_TAPS`` (made for the enable
+  plan in metal-05): 61;
+* a cut at ``_017618_`` (bits 3 to 8) instead of ``_026043_``, gates at the
+  D pins of bits 0 to 2 and 9 to 15: 51, and 65 without the pin starts; its
+  cut paths have +94.6 ps with no fix wiring, against +134.4 ps;
+* with a one-off change of the prepare step (not kept) that ends each cut
+  net's new wire on the M2 or M3 wire left at its load, as a branch starts
+  on its net's wire, instead of on the load pin: 63 for metal-15's patch
+  (33 in the first rip-up round) and 70 for the ``_017618_`` variant.
+
+The routes end between 50 and 70 violations whatever the starts, most of
+them shorts and end-of-line faults between the new wires of the hold gates
+of bits 9 to 15 and 0 to 3, the branches of ``CONFIG_ERRORS`` bits 0 to 4
+and 21 to 30 and the ``CONFIG_ERRORS`` enable's cut, between x = 88 and
+96 um and y = 75 and 86 um. The rip-up rounds do not converge there: their
+counts go up and down by 20 from round to round.
+
+metal-17: the stage on the committed patch
+------------------------------------------
+
+``make metal-flow`` on commit ``463531b`` ran the plan (the patch equals
+``metal/counter_fix.json``), the guard list (3,798 nets, 187 on crossing
+paths) and the route, which repeated metal-15 round by round (72, 70, 65,
+85, 73, 57, 62 and 36 violations) and failed with 56, in 9 minutes. The
+congestion table of its global route shows no overflow, which the step's
+overflow check reads; the router's own line for the last iteration reports
+1 track, and the overflow column of the run table gives that line for
+these runs.
