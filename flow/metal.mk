@@ -25,6 +25,10 @@ METAL_HOLD_AT_D    := FRAMING_ERRORS
 # the enable and bits 15:0 all ones in "hold" (@carry), so that bits 15:0 need no detect tree
 # and their QN nets no branch. Bits 0 to 3 and 9 to 15 keep their gates at the D pins.
 METAL_CUTS         := FRAMING_ERRORS=_026043_,_026067_@carry
+# CONFIG_ERRORS's increment already holds the all-ones detect of bits 15:0 in _027503_ (an
+# OR3x1, low while they are all ones, +128 ps in 1.2), which the plan checks on every pattern:
+# it stands for that half's detect tree, so bits 15:0 need no branch (run metal-18)
+METAL_LOW_DETECT   := CONFIG_ERRORS=_027503_
 # Branches that start on their net's nearest pin: on its wire, the router left line-end
 # faults beside held neighbours that it could not clear (run metal-05)
 METAL_PIN_TAPS     := _000711_ _000723_ _000721_ _000693_ _000685_ _000681_ _000695_
@@ -76,6 +80,7 @@ $(METAL_PLAN)/counter_fix.json: $(METAL_RESULTS)/metal_plan.stamp
 	@$(PYTHON) scripts/spare_fix_plan.py --netlist $(METAL_START).v --def $(METAL_START).def \
 	  --liberty $(flow_platform)/lib/NLDM --output $(@D)/counter_fix.rst --patch $@.new \
 	  $(addprefix --hold-at-d ,$(METAL_HOLD_AT_D)) $(addprefix --cut ,$(METAL_CUTS)) \
+	  $(addprefix --low-detect ,$(METAL_LOW_DETECT)) \
 	  > $(METAL_RESULTS)/logs/plan.log 2>&1 || (tail -n 20 $(METAL_RESULTS)/logs/plan.log; exit 1)
 	@diff metal/counter_fix.json $@.new || (echo "FAIL: metal/counter_fix.json is not the patch of this layout"; exit 1)
 	@mv $@.new $@

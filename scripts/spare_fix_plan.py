@@ -435,6 +435,7 @@ class Counter:
         self.alternatives = []
         self.hold_at_d = False    # held by a gate at each D pin instead of a cut in the enable
         self.enable_cut = None    # the single enable cut, kept whole when held at the D pins
+        self.low_detect = None    # (net, high while bits 15:0 are not all ones) from the netlist
         self.hold_bits = list(range(WIDTH))  # bits held at their D pins, the rest by the cuts
 
 
@@ -655,6 +656,32 @@ def find_cut(netlist, counter, patterns):
     counter.cut = cover_cut(netlist, counter, patterns)
 
 
+def given_low_detect(netlist, counter, patterns, net):
+    """A net of the counter's own logic whose value tells whether bits 15:0 are all ones, from
+    their QN nets alone, checked on every pattern; it stands for the low half's detect tree."""
+    if net not in netlist.drivers or not is_gate(netlist, net):
+        raise PlanError(f"{counter.label}: {net} is not a net driven by a gate")
+    cone = Simulator(netlist, [net])
+    low_qn = set(counter.qn[:WIDTH // 2])
+    if not cone.leaves <= low_qn:
+        raise PlanError(f"{counter.label}: {net} depends on more than the QN nets of bits 15:0")
+    polarity = set()
+    for values, counts in patterns.rounds:
+        result = cone.run({leaf: values[leaf] for leaf in cone.leaves})[net]
+        low_full = lanes_of(counts[counter.register], lambda number: number & 0xFFFF == 0xFFFF)
+        if not low_full or low_full == MASK:
+            continue
+        if result == ~low_full & MASK:
+            polarity.add(True)
+        elif result == low_full:
+            polarity.add(False)
+        else:
+            raise PlanError(f"{counter.label}: {net} is not the all-ones detect of bits 15:0")
+    if len(polarity) != 1:
+        raise PlanError(f"{counter.label}: the patterns do not decide what {net} detects")
+    counter.low_detect = (net, polarity.pop())
+
+
 def given_cut(netlist, counter, patterns, nets, partial=False):
     """Cuts at the given nets, each at its driver and at the level that holds its bits; together
     they must hold every bit, or with partial the bits that they hold are taken off the D pin
@@ -748,6 +775,15 @@ class Source:
         self.instance = instance
 
 
+class DetectNet(Source):
+    """A net of the netlist that already gives one half's all-ones detect."""
+    def __init__(self, net, instance, open_, side):
+        super().__init__(net, instance)
+        self.open = open_          # high while the half is not all ones
+        self.side = side
+        self.role = f"bits {'15:0' if side == 'low' else '31:16'} ({net})"
+
+
 class Gate:
     def __init__(self, counter, role, kind, inputs, output):
         self.counter = counter
@@ -802,7 +838,13 @@ def build_detect(counter, halves, netlist=None):
     """Gates of one counter; halves gives the first-level type of bits 15:0 and of bits 31:16."""
     if counter.hold_at_d:
         return build_hold(counter, netlist)
-    gates, second = detect_levels(counter, halves)
+    if counter.low_detect:
+        net, open_ = counter.low_detect
+        gates, second = detect_levels(counter, (None, halves[1]))
+        driver = netlist.drivers[net][0]
+        second = [DetectNet(net, driver, open_, "low")] + second
+    else:
+        gates, second = detect_levels(counter, halves)
     return gates + enable_gates(counter, second)
 
 
@@ -1095,7 +1137,7 @@ def improve(layout, gates, free, fixed=()):
         for gate in gates:
             if gate in fixed:
                 continue
-            for name in [name for kind in kinds_for(gate.kind) for name in free.get(kind, [])]:
+            for name in [name for kind in kinds_for(gate.kind, gate) for name in free.get(kind, [])]:
                 if name not in free.get(spare_kind(name), []):
                     continue
                 previous = gate.spare
@@ -1109,6 +1151,9 @@ def improve(layout, gates, free, fixed=()):
                     gate.spare = previous
             for other in gates:
                 if other is gate or other.kind != gate.kind or other in fixed:
+                    continue
+                if (spare_kind(other.spare) not in kinds_for(gate.kind, gate)
+                        or spare_kind(gate.spare) not in kinds_for(other.kind, other)):
                     continue
                 gate.spare, other.spare = other.spare, gate.spare
                 trial = objective(layout, gates)
@@ -1191,12 +1236,14 @@ def check_layout(netlist, layout, counters):
 
 
 def detect_nets(counter):
-    return counter.qn + [true[0] for true in counter.true_bits if true]
+    return (counter.qn + [true[0] for true in counter.true_bits if true] +
+            ([counter.low_detect[0]] if counter.low_detect else []))
 
 
 def verify(netlist, counter, gates, patterns):
     """Simulates the counter with the planned gates and the cut nets free."""
-    true_bits = Simulator(netlist, [true[0] for true in counter.true_bits if true])
+    true_bits = Simulator(netlist, [true[0] for true in counter.true_bits if true] +
+                          ([counter.low_detect[0]] if counter.low_detect else []))
     rng = random.Random(SEED + 1)
     wrapped = 0
     for values, counts in patterns.rounds:
@@ -1409,6 +1456,11 @@ def describe_cut(plan, counter):
     if all(cut.inactive == 1 for cut in counter.cut):
         sentences.append("The enable is active low at this point, so the fix ORs \"full\" into it with an "
                          "OR2, and the last detect gate gives \"full\" instead of \"not full\" at no extra cost.")
+    if counter.low_detect:
+        net, open_ = counter.low_detect
+        sentences.append(f"Bits 15:0 take no detect tree: the net {literal(net)} of the counter's own logic, "
+                         f"{'high' if open_ else 'low'} while they are not all ones, is their detect, which the "
+                         "plan checked on every pattern.")
     if counter.alternatives:
         others = ", ".join(f"{literal(cut.net)} (active {'high' if cut.inactive == 0 else 'low'}, "
                            f"{plural(cut.changes, 'pin')} to change)" for cut in counter.alternatives[:4])
@@ -1593,6 +1645,11 @@ def make_plan(arguments):
                                 f"found {len(counter.cut)}")
             counter.enable_cut = counter.cut[0]
             counter.cut = []
+        detects = dict(item.split("=", 1) for item in (arguments.low_detect or []))
+        if counter.label in detects:
+            if counter.hold_at_d:
+                raise PlanError(f"{counter.label}: --low-detect is for a counter held at its enable")
+            given_low_detect(netlist, counter, patterns, detects[counter.label])
         if counter.label in chosen:
             given_cut(netlist, counter, patterns, [net for net in chosen[counter.label].split(",") if net],
                       partial=counter.hold_at_d)
@@ -1706,6 +1763,9 @@ def main(argv=None):
     parser.add_argument("--cut", action="append", metavar="COUNTER=NET[,NET...]",
                         help="cut this counter's enable logic at these nets, each at its driver, instead of "
                              "at the net that the plan picks")
+    parser.add_argument("--low-detect", action="append", metavar="COUNTER=NET",
+                        help="take this net of the counter's own logic, which the plan checks to be the all-ones "
+                             "detect of bits 15:0, in place of that half's detect tree")
     flow_home = os.environ.get("FLOW_HOME", "")
     parser.add_argument("--liberty", default=f"{flow_home}/platforms/asap7/lib/NLDM" if flow_home else "",
                         help="folder of the ASAP7 NLDM Liberty files")

@@ -215,6 +215,57 @@ def lookahead_nine(instances):
     return instances
 
 
+def low_detects(instances):
+    """Nets of the netlist that detect bits 15:0 of CONFIG_ERRORS all ones (ce_low_nf), bits 11:0
+    only (ce_part_nf), and bits 16:13 (ce_over_nf)."""
+    place = (44.0, 16.0)
+    for group in range(4):
+        bits = range(group * 4, group * 4 + 4)
+        instances.append(("OR4x1" + CELL, f"ce_low_{group}", dict(zip("ABCD", (f"ce_qn_{bit}" for bit in bits)),
+                                                                  Y=f"ce_low_{group}_nf"), place))
+    instances.append(("OR4x1" + CELL, "ce_low", {"A": "ce_low_0_nf", "B": "ce_low_1_nf", "C": "ce_low_2_nf",
+                                                 "D": "ce_low_3_nf", "Y": "ce_low_nf"}, place))
+    instances.append(("OR4x1" + CELL, "ce_part", {"A": "ce_low_0_nf", "B": "ce_low_1_nf", "C": "ce_low_2_nf",
+                                                  "D": "ce_low_2_nf", "Y": "ce_part_nf"}, place))
+    instances.append(("OR4x1" + CELL, "ce_over", {"A": "ce_qn_13", "B": "ce_qn_14", "C": "ce_qn_15",
+                                                  "D": "ce_qn_16", "Y": "ce_over_nf"}, place))
+    for name in ("ce_low_nf", "ce_part_nf", "ce_over_nf"):
+        instances.append(("BUFx2" + CELL, f"{name}_load", {"A": name, "Y": f"{name}_out"}, place))
+    return instances
+
+
+def detect_cases(folder):
+    """CONFIG_ERRORS takes a net of its own logic for the detect of bits 15:0: a true one passes
+    and leaves no detect gates of that half, and nets that detect other bits fail."""
+    failures = 0
+    instances = low_detects(build())
+    write_netlist(instances, folder / "detect.v")
+    write_layout(instances, folder / "detect.def", clusters=24)
+    output, patch = folder / "detect.rst", folder / "detect.json"
+    status, message = run(folder / "detect.v", folder / "detect.def", output, "--hold-at-d", "FRAMING_ERRORS",
+                          "--low-detect", "CONFIG_ERRORS=ce_low_nf", "--patch", str(patch))
+    data = json.loads(patch.read_text()) if status == 0 and patch.exists() else {"cells": [], "nets": []}
+    groups = sorted(cell["gate"] for cell in data["cells"] if cell["counter"] == "CONFIG_ERRORS"
+                    and cell["gate"].startswith("group "))
+    branched = [net["name"] for net in data["nets"] if net["kind"] == "branched"]
+    good = (status == 0 and groups == ["group 4", "group 5", "group 6", "group 7"] and "ce_low_nf" in branched
+            and not any(name in branched for name in ("ce_qn_0", "ce_qn_15")))
+    print(f"{'pass' if good else 'FAIL'}: CONFIG_ERRORS takes ce_low_nf for bits 15:0 "
+          f"({', '.join(groups) or 'no groups'}; {message or 'no error'})")
+    failures += not good
+    cases = [("a net that detects bits 11:0 only", "ce_part_nf", "is not the all-ones detect of bits 15:0"),
+             ("a net that takes bit 16", "ce_over_nf", "depends on more than the QN nets of bits 15:0")]
+    for name, net, expected in cases:
+        output = folder / "detect_broken.rst"
+        output.unlink(missing_ok=True)
+        status, message = run(folder / "detect.v", folder / "detect.def", output, "--low-detect",
+                              f"CONFIG_ERRORS={net}")
+        good = status == 1 and expected in message and not output.exists()
+        print(f"{'pass' if good else 'FAIL'}: {name} as the low detect fails ({message or 'no error'})")
+        failures += not good
+    return failures, 3
+
+
 def run(netlist, layout, output, *options):
     errors = io.StringIO()
     with contextlib.redirect_stdout(io.StringIO()), contextlib.redirect_stderr(errors):
@@ -434,7 +485,9 @@ def main():
         failures += hold_failures
         cut_failures, cut_count = cut_cases(folder)
         failures += cut_failures
-    total = 3 + len(broken) + hold_count + cut_count
+        detect_failures, detect_count = detect_cases(folder)
+        failures += detect_failures
+    total = 3 + len(broken) + hold_count + cut_count + detect_count
     print(f"{failures} of {total} cases failed" if failures else f"all {total} cases pass")
     return 1 if failures else 0
 
