@@ -18,13 +18,13 @@ METAL_PLAN         := $(METAL_RESULTS)/plan
 # increment, so a detect tree ahead of it lies on the carry chain and missed setup by 219 ps
 # (run metal-09)
 METAL_HOLD_AT_D    := FRAMING_ERRORS
-# Bits 4 to 8 and 16 to 31 are held instead by cuts of the increment nearer the D pins
-# (runs metal-13 to metal-16). _026043_, the carry into bit 4, arrives late enough that
-# "hold" leaves its paths +134 ps with the fix's wires at zero length; _026067_, the carry
+# Bits 3 to 8 and 16 to 31 are held instead by cuts of the increment nearer the D pins
+# (runs metal-13 to metal-18). _017618_, the carry into bit 3, arrives late enough that
+# "hold" leaves its paths +94.6 ps with the fix's wires at zero length; _026067_, the carry
 # into bit 16, is gated by the detect of bits 31:16 alone, and its driver's side stands for
 # the enable and bits 15:0 all ones in "hold" (@carry), so that bits 15:0 need no detect tree
-# and their QN nets no branch. Bits 0 to 3 and 9 to 15 keep their gates at the D pins.
-METAL_CUTS         := FRAMING_ERRORS=_026043_,_026067_@carry
+# and their QN nets no branch. Bits 0 to 2 and 9 to 15 keep their gates at the D pins.
+METAL_CUTS         := FRAMING_ERRORS=_017618_,_026067_@carry
 # CONFIG_ERRORS's increment already holds the all-ones detect of bits 15:0 in _027503_ (an
 # OR3x1, low while they are all ones, +128 ps in 1.2), which the plan checks on every pattern:
 # it stands for that half's detect tree, so bits 15:0 need no branch (run metal-18)

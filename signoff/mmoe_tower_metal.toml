@@ -79,9 +79,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch's nets: 30 new, 34 branched (the QN nets of bits 31:16 of both counters, the
-# CONFIG_ERRORS detect of bits 15:0 and the reset), 14 cut (11 FRAMING_ERRORS D nets, two
+# The patch's nets: 29 new, 34 branched (the QN nets of bits 31:16 of both counters, the
+# CONFIG_ERRORS detect of bits 15:0 and the reset), 13 cut (10 FRAMING_ERRORS D nets, two
 # carries of its increment and the CONFIG_ERRORS enable) and the tie nets of 7 clusters
 [[goal]]
 figure = "nets_rerouted"
-max = 85
+max = 83
