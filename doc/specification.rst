@@ -701,7 +701,7 @@ is the 1.2.1 RTL synthesized (``make metal-synth``).
 Status: the function passes its tests, but no 1.2.1 layout meets both
 setup and the router's rules yet, so 1.2.1 is not signed off (Timing and
 Route, below, and the record "Release 1.2.1: metal fix stage on the 1.2
-layout"). The current patch routes to about 50 violations among the counter
+layout"). The current patch routes to about 20 violations among the counter
 flops on M1 to M3.
 
 Patch
@@ -718,10 +718,15 @@ committed patch is not what the generator gives on the 1.2 layout. The
 generator simulates each counter's logic with the planned gates on 16,384
 patterns.
 
-Detect trees: for ``CONFIG_ERRORS``, eight OR4x1 take the ``QN`` nets of
-four bits each and are low when their four bits are all ones, and an OR4x1
-joins each half (bits 15:0 and 31:16). ``FRAMING_ERRORS`` has the tree of
-bits 31:16 only (below).
+Detect trees: for each counter, four OR4x1 take the ``QN`` nets of four of
+bits 31:16 each and are low when their four bits are all ones, and an
+OR4x1 joins them. Neither counter has a tree for bits 15:0. In
+``CONFIG_ERRORS``'s increment the net ``_027503_`` (driven by the OR3x1
+``_068365_``) depends on the ``QN`` nets of bits 15:0 alone and is low
+exactly while they are all ones; the generator checks that on every
+pattern (``--low-detect``, ``METAL_LOW_DETECT``) and takes it as that
+half's detect. ``FRAMING_ERRORS``'s increment has no such net; it uses its
+carry into bit 16 instead (below).
 
 ``CONFIG_ERRORS`` is held at its enable. The net ``_034957_`` (active low,
 19 loads, driven by the OR4x2 ``_075118_``) is cut at its driver; a NOR2x1
@@ -743,10 +748,10 @@ increment (Timing), so it stays as it is.
 * The carry into bit 16, ``_026067_`` (active low, driven by the OR3x1
   ``_067001_``), is cut at its driver, and an OR2x2 ORs "bits 31:16 full"
   (an INVx1 on that half's detect) into it: bits 16 to 31 hold.
-* The carry into bit 4, ``_026043_`` (active low, driven by the OR2x2
-  ``_066977_``), is cut at its driver, and an OR2x2 ORs "hold" into it:
-  bits 4 to 8 hold.
-* Bits 0 to 3 and 9 to 15 take a hold gate on their D net, which is cut at
+* The carry into bit 3, ``_017618_`` (active low, driven by the OR2x2
+  ``_059016_``), is cut at its driver, and an OR2x2 ORs "hold" into it:
+  bits 3 to 8 hold.
+* Bits 0 to 2 and 9 to 15 take a hold gate on their D net, which is cut at
   its driver: an OR2x2, an AO21x1 with "hold" on both inputs of its AND, an
   OR4x1 with two inputs left tied low, or an XOR2x1, which serves because
   while "hold" is high the old D of such a bit is 0 (the increment wraps
@@ -762,12 +767,11 @@ D as the cuts leave it; a plan in which a cut stopped the carry of bits 10
 and 13 under XOR2x1 hold gates had passed an earlier form of it and failed
 the gate-level case (run metal-14).
 
-The patch takes 35 spares in 9 clusters: 16 OR4x1, 5 OR2x2, 5 AO21x1,
-4 INVx1, 4 XOR2x1 and 1 NOR2x1, and names 107 nets: 35 new, 49 branched
-(the ``QN`` nets of ``FRAMING_ERRORS`` bits 31:16 and of every
-``CONFIG_ERRORS`` bit, and ``_007885_``), 14 cut (the D nets of 11
-``FRAMING_ERRORS`` bits, ``_026043_``, ``_026067_`` and ``_034957_``) and 9
-tie nets. The spare table of the hand-off set is to mark each used cell
+The patch takes 29 spares in 7 clusters: 12 OR4x1, 4 OR2x2, 4 AO21x1,
+4 INVx1, 4 XOR2x1 and 1 NOR2x1, and names 83 nets: 29 new, 34 branched
+(the ``QN`` nets of bits 31:16 of both counters, ``_027503_`` and
+``_007885_``), 13 cut (the D nets of 10 ``FRAMING_ERRORS`` bits,
+``_017618_``, ``_026067_`` and ``_034957_``) and 7 tie nets. The spare table of the hand-off set is to mark each used cell
 with its gate.
 
 Timing
@@ -809,9 +813,9 @@ bit 31, with +101.3 ps along the chain, while "hold" arrives at about 750
 to 850 ps with no wire. A cut whose carry arrives after "hold" costs the
 chain only its gate. With 1.2's parasitics and the fix's wires at zero
 length, the current patch gives +59.8 ps into bit 31 (the OR2x2 on the
-carry into bit 16 and the branch loads on the flops' ``QN``), +134.4 ps
-through the cut into bit 4 and +144.1 ps through the ``CONFIG_ERRORS`` fix
-inside ``clk``. No fix in metal can leave bit 31's path at +100 ps, so the
+carry into bit 16 and the branch loads on the flops' ``QN``), +94.6 ps
+through the cut into bit 3 and +144.1 ps through the ``CONFIG_ERRORS`` fix
+inside ``clk``, where "full" now arrives at 807 ps, before the enable. No fix in metal can leave bit 31's path at +100 ps, so the
 +100 ps bar is listed as open (``signoff/pending``).
 
 Route
@@ -855,11 +859,14 @@ route yet: its 64 wires between the flop columns and the hold gates crowd
 M2 and M3 among the counter flops; even with no keep-out the global route
 overflows and the detailed route ends with about 100 violations (runs
 metal-10 and metal-11). The cuts of the increment and the carry into bit
-16 as the low half's detect take 24 of those wires and 16 branches away;
-the route then ends between 50 and 70 violations, most of them between
-the new wires of the hold gates of bits 0 to 3 and 9 to 15, the branches
-of ``CONFIG_ERRORS``'s low bits and its enable's cut, between x = 88 and
-96 um and y = 75 and 86 um (runs metal-13 to metal-17).
+16 as the low half's detect took 24 of those wires and 16 branches away,
+and the route then ended between 50 and 70 violations (runs metal-13 to
+metal-17). ``CONFIG_ERRORS``'s own detect of bits 15:0 takes 16 more
+branches away, and the route of the current patch ends at 21 violations
+(run metal-18), most of them on the D nets of ``FRAMING_ERRORS`` bits 9
+and 10 and their new wires, whose old drivers and flops lie among the
+densest cells of the column, between x = 88 and 92 um and y = 79 and
+86 um.
 
 Speed grade 1125
 ----------------

@@ -563,3 +563,19 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 1
      - 56
      - 8174.3
+   * - metal-18, CONFIG_ERRORS's own detect of bits 15:0, four runs by hand (metal_layout)
+     - detailed route
+     - -
+     - -
+     - -
+     - 1 to 2
+     - 21 to 78
+     - 8174.3
+   * - metal-19, the stage on commit dcaf2f7 (metal_layout)
+     - detailed route, failed
+     - -
+     - -
+     - -
+     - 2
+     - 21
+     - 8174.3

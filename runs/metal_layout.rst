@@ -397,3 +397,50 @@ congestion table of its global route shows no overflow, which the step's
 overflow check reads; the router's own line for the last iteration reports
 1 track, and the overflow column of the run table gives that line for
 these runs.
+
+metal-18: CONFIG_ERRORS's own detect of bits 15:0
+-------------------------------------------------
+
+A one-off search of each counter's logic for nets that depend on the
+``QN`` nets of some of its bits alone and are the AND or NAND of their true
+values (the plan's simulator, 64 patterns of mostly ones) found, in
+``CONFIG_ERRORS``'s increment, products of bits 0 to 2, 0 to 5, 0 to 7, 0
+to 10, 0 to 12, 0 to 13, 0 to 15, 0 to 18, 0 to 19, 0 to 23 and 0 to 26;
+in ``FRAMING_ERRORS``'s, nothing of more than five bits. The product of
+bits 0 to 15, ``_027503_`` (an OR3x1, low while they are all ones), arrives
+at 781.7 ps at SS in 1.2 with +128.0 ps, earlier than the enable
+(861.8 ps); the wider ones arrive after it (911.9 ps for bits 0 to 23). The
+plan's generator takes it as the detect of bits 15:0 (``--low-detect``),
+which drops 16 branches and five OR4x1 (commit ``116dd09``). With 1.2's
+parasitics and no fix wiring, "full" arrives at 806.5 ps and the
+``CONFIG_ERRORS`` fix inside ``clk`` keeps +144.1 ps.
+
+Routes by hand as before:
+
+================================================  ======  =====  ==========
+Patch                                             Spares  Nets   Violations
+================================================  ======  =====  ==========
+cuts ``_026043_``, ``_026067_@carry``             30      85     45
+the same, with the cut-net wire ends of metal-16  30      85     40
+the same, hold gates placed for the least total   30      85     78
+wire instead of from bit 15 down
+cuts ``_017618_``, ``_026067_@carry``             29      83     21
+================================================  ======  =====  ==========
+
+The last, with gates at the D pins of bits 0 to 2 and 9 to 15, went
+through the rip-up rounds at 29, 26, 35, 41, 20, 19, 20 and 17 violations
+on 11 to 19 nets and was committed (``dcaf2f7``). Its 21 violations lie on
+the D nets of bits 9 and 10 and their new wires (shorts and end-of-line
+faults against held wires of other nets and a clock wire at x = 90.4 to
+91.9 um, y = 79.0 to 83.6 um), between the new wires of bits 0 and 2 and
+the cut into bit 3 at (88.0, 85.1) um, and one corner of a branch of
+``CONFIG_ERRORS`` bit 25 against ``VSS``.
+
+metal-19: the stage on the current patch
+----------------------------------------
+
+``make metal-flow`` on commit ``dcaf2f7`` repeated the last route of
+metal-18 round by round (29, 26, 35, 41, 20, 19, 20 and 17 violations) and
+failed with 21, in 24 minutes; its rip-up rounds take longer than those of
+the larger patches because each starts from fewer nets with more
+violations left around them.
