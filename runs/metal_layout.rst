@@ -436,6 +436,12 @@ faults against held wires of other nets and a clock wire at x = 90.4 to
 the cut into bit 3 at (88.0, 85.1) um, and one corner of a branch of
 ``CONFIG_ERRORS`` bit 25 against ``VSS``.
 
+Two more by hand on the committed patch's plan: with the cut-net wire ends
+of metal-16, 36 violations; with a one-off copy of the generator (not
+kept) that gives the hold gates of bits 9 and 10 the first choice of
+spares, 19 violations on 8 nets, the same spots as before. Neither is a
+change worth keeping on that evidence.
+
 metal-19: the stage on the current patch
 ----------------------------------------
 
