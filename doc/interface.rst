@@ -68,23 +68,25 @@ beat 1                         ``sample_in_first`` low          taken as beat 1,
 beat 1                         ``sample_in_first`` high         the held beat 0 is discarded and counted, the new beat is taken as beat 0
 =============================  ===============================  ==================================================
 
-After either reset of the core domain the intake expects beat 0.
-``sample_in_ready`` is low while the sample buffer is full, for at most four
-cycles after an accepted beat while the input register is written into the
-sample buffer, and while ``rst_n`` or its registered copy is low.
-A sender may hold ``sample_in_valid`` high and change data only after a
+After a core reset the intake expects beat 0. ``sample_in_ready`` is low
+while 16 complete samples hold sample buffer slots (a held beat 0 has a slot
+of its own), for at most four cycles after an accepted beat while the input
+register is written into the sample buffer, and from the second cycle of a
+core reset until the edge after the registered reset rises. It is high at
+all other times. The sender may lower ``sample_in_valid`` before a
+handshake. Data and ``sample_in_first`` are taken only in the cycle of a
 handshake. The intake never drops a complete sample.
 
 Task-out stream
 ---------------
 
 Each sample leaves as four beats in task order 0, 1, 2, 3, with
-``task_out_task`` giving the task. Samples leave in arrival order. Data and
-task are stable while ``task_out_valid`` is high and ``task_out_ready`` is
-low. ``task_out_valid`` may stay high across the beats of a sample and
-across samples. ``task_out_valid`` is low while ``rst_n`` or its registered
-copy is low, and samples not fully sent when a core reset is sampled are
-dropped.
+``task_out_task`` giving the task. Samples leave in arrival order. Once
+``task_out_valid`` is high it stays high, with data and task unchanged, until
+the beat is taken or a core reset is sampled. ``task_out_valid`` may stay
+high across the beats of a sample and across samples. It is low from the
+second cycle of a core reset until the edge after the registered reset
+rises, and samples not fully sent when a core reset is sampled are dropped.
 
 AXI4-Lite
 ---------
@@ -189,24 +191,41 @@ Access rules
 
 The rules are applied in this order, and the first that matches decides.
 
-=========================================================  ========  ========================================
-Access                                                     Response  Effect
-=========================================================  ========  ========================================
-any access while the core domain is in reset               SLVERR    none; reads return 0
-address not in the map                                     SLVERR    none; reads return 0
-write to an RO register                                    SLVERR    none
-write to ``WINDOW`` with ``GATE = 1`` and ``INDEX >= 64``  SLVERR    none
-write to ``WINDOW``, ``EXPERT_SCALE`` or ``TASK_SCALE``    SLVERR    none; ``CONFIG_ERRORS`` counts it
-while ``HOLD`` is clear or the array is not idle
-any other read                                             OKAY      returns the register
-any other write                                            OKAY      the register is written, or the
-                                                                     window command is run
-=========================================================  ========  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - Access
+     - Response
+     - Effect
+   * - any access that meets the core reset indication (Resets at the ports)
+     - SLVERR
+     - given in Resets at the ports
+   * - address not in the map
+     - SLVERR
+     - none; reads return 0
+   * - write to an RO register
+     - SLVERR
+     - none
+   * - write to ``WINDOW`` with ``GATE = 1`` and ``INDEX >= 64``
+     - SLVERR
+     - none
+   * - write to ``WINDOW``, ``EXPERT_SCALE`` or ``TASK_SCALE`` while ``HOLD``
+       is clear or the array is not idle
+     - SLVERR
+     - none; ``CONFIG_ERRORS`` counts it
+   * - any other read
+     - OKAY
+     - returns the register
+   * - any other write
+     - OKAY
+     - the register is written, or the window command is run
 
 Reads of the scale registers and the staging register, and writes of
 ``CONTROL`` and ``STAGE``, are accepted at any time. Setting ``HOLD`` while
 a sample computes lets it finish, and ``STATUS.IDLE`` rises once its last
-output byte is in the output buffer.
+output byte is in the output buffer, at most five cycles after beat 0 of that
+sample is first valid.
 
 Collisions
 ----------
@@ -220,11 +239,10 @@ scale or window write while a sample computes        SLVERR, no effect
 scale or window write while ``HOLD`` is clear        SLVERR, no effect, even when idle
 window command and a queued sample                   cannot meet: ``HOLD`` blocks the start
 read and write on the same register, both waiting    the write is performed first
-sample buffer full                                   ``sample_in_ready`` stays low
+16 complete samples in the sample buffer             ``sample_in_ready`` stays low
 output buffer full                                   no sample starts; the sample buffer fills
 output sink stalled with samples in the array        the array finishes them into the free slots
-``rst_n`` low during an AXI access                   the access ends with SLVERR
-``rst_n`` low during an AXI window command           SLVERR; the macro word may or may not be written
+``rst_n`` low during an AXI access                   SLVERR if the access meets the core reset indication
 ``s_axi_aresetn`` low during an AXI access           the access is dropped with no response
 ``rst_n`` low in mid-sample                          every sample in the tower is dropped
 ``s_axi_aresetn`` low in mid-sample                  no effect on samples
@@ -234,16 +252,19 @@ Resets at the ports
 -------------------
 
 A reset of either domain is sampled at the clock edge of its domain. In the
-first reset cycle a handshake on that domain's ports can still complete, and
-its transfer is dropped with the domain's state. From the second reset cycle
-until the registered reset rises again, the ready and valid outputs of that
-domain are low.
+first reset cycle a handshake on that domain's ports can still complete. A
+request or sample beat taken then is dropped with the domain's state, and a
+response or output beat taken then is the one offered. From the second reset
+cycle until the edge after the registered reset rises, the ready and valid
+outputs of that domain are low.
 
 The core domain gives the AXI front end a reset indication. It falls at the
 first ``clk`` edge at which ``rst_n`` is sampled low and rises two ``clk``
 edges after the first edge at which ``rst_n`` is sampled high again, so an
 ``axi_clk`` edge sees it even when ``rst_n`` was low for a single ``clk``
-edge. An access is outstanding from the edge that accepts its last channel
-(AW and W, or AR) until its response is offered. Every access that is
-outstanding while the indication is low ends with SLVERR, and so does every
-access accepted while it is low.
+edge. An ``axi_clk`` edge sees the indication as it was in the ``clk`` cycle
+before that edge. An access ends with SLVERR, and a read returns 0, when an
+``axi_clk`` edge after the one that accepts its last channel (AW and W, or
+AR), up to and including the one that raises its response, sees the
+indication low. Such an access has no lasting effect, except that a window
+write already running may or may not have written its macro word.

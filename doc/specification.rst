@@ -171,9 +171,8 @@ The last beat's four words are written into the sample buffer in the four
 cycles after capture, long before the gate phase first reads the word that
 holds them (word 4, near cycle 29 of the gate phase).
 
-``sample_in_ready`` comes from a flop. It is low while the sample buffer has
-no free slot, while the input register is being written into the buffer
-after an accepted beat, and while the core domain is in reset.
+``sample_in_ready`` comes from a flop, and the interface specification
+(section Sample-in stream) gives the cycles in which it is low.
 ``task_out_valid``, ``task_out_task`` and ``task_out_data`` come from flops,
 and ``task_out_ready`` feeds only flop enables.
 
@@ -188,7 +187,8 @@ of a sample is accepted (valid and ready both high) to the first cycle in
 which the first output beat of that sample is valid,
 with ``task_out_ready`` high and no other sample queued ahead. A queued
 sample also waits up to 576 cycles for each sample ahead of it, and that
-wait is not latency. The limit is 600 cycles at ``L = 4``.
+wait is not latency. The limit is the cycles per sample plus 24: 600 at
+``L = 4``, 792 at ``L = 3`` and 1112 at ``L = 2``.
 
 ========================================================  ======
 Step                                                      Cycles
@@ -199,8 +199,8 @@ Gate phase and eight passes                               576
 Last multiply and accumulate                              2
 Requantizer, four lanes in series, and its pipeline       6
 Reducer pipeline                                          2
-Output assembly to the first beat                         2
-Total                                                     593
+Output assembly to the first beat                         1
+Total                                                     592
 ========================================================  ======
 
 The first beat can be assembled from the output buffer and a bypass of the
@@ -220,9 +220,9 @@ refused for this reason ends with SLVERR and has no effect.
 
 Because the hold bit also stops sample starts, a queued sample never starts
 during a load, and no sample sees a mix of old and new scales. ``HOLD`` is
-set by reset, so after either reset of the core domain no sample starts
-until software has loaded the configuration and cleared it. Weights in the
-macros survive both resets and are undefined after power-up.
+set by reset, so after a core reset no sample starts until software has
+loaded the configuration and cleared it. Weights in the macros survive both
+resets and are undefined after power-up.
 
 Weight layout
 ~~~~~~~~~~~~~
@@ -282,9 +282,8 @@ then distributed as a timed synchronous reset. The flops that drive a port's
 ready or valid output are reset while either the reset port or the registered
 reset is low, and never sit behind a clock gate. They fall at the first edge
 at which the reset is sampled low and stay low until the edge after the
-registered reset rises. A handshake completed in the first reset cycle is
-dropped with the rest of the domain's state. From the next cycle until the
-reset ends, no port of that domain accepts or offers a transfer.
+registered reset rises. The interface specification (section Resets at the
+ports) gives what becomes of a handshake completed in the first reset cycle.
 
 The registered reset of a domain is ORed into the enable of every clock gate
 whose flops have a reset, because a synchronous reset cannot reach flops
@@ -293,13 +292,15 @@ behind a closed gate.
 A reset of one domain alone has these effects:
 
 * ``rst_n`` alone drops every sample in the tower, clears the counters,
-  scales, shifts and staging register, sets ``HOLD``, and ends every AXI
-  access that is outstanding or arrives while the core is in reset with
-  SLVERR. Weights survive. The intake then waits for a beat marked first.
+  scales, shifts and staging register, sets ``HOLD``, and ends with SLVERR
+  every AXI access that meets the core reset indication (interface
+  specification, section Resets at the ports). Weights survive. The intake
+  then waits for a beat marked first.
 * ``s_axi_aresetn`` alone drops the AXI transactions in flight. An access
-  that had already reached the core domain may or may not take effect. The
-  core domain is unaffected otherwise, and the response of an access that
-  was in flight is discarded, never given to a later access.
+  that had already reached the core domain may or may not take effect, and
+  if it does, before any later access. The core domain is unaffected
+  otherwise, and the response of an access that was in flight is discarded,
+  never given to a later access.
 
 Modes
 ~~~~~
