@@ -67,7 +67,9 @@
       "+test=axi_reset",
       "+test=config",
       "+test=buffers",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=axi_reset_scale",
+      "+test=axi_reset_window"
     ]
   },
   "spec": "doc/specification.rst",
