@@ -23,7 +23,7 @@ eco-signoff: eco-flow
 	$(MAKE) eco-checks
 
 eco-signoff-ci: $(ECO_SRC)/patches.txt
-	$(ECO_SIGNOFF) --only lock,design,bench,mutants --out $(ECO_SIGNOFF_RUNS)/ci
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_RUNS)/ci
 
 eco-checks: eco-check-scan eco-check-scan-test eco-check-reset eco-check-targets eco-check-targets-test eco-check-vt eco-check-paths
 
