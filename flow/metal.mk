@@ -171,7 +171,7 @@ metal-signoff: metal-flow $(METAL_SRC)/patches.txt $(METAL_NETLIST)
 	$(MAKE) metal-checks
 
 metal-signoff-ci: $(METAL_SRC)/patches.txt
-	$(METAL_SIGNOFF) --only lock,design --out $(METAL_SIGNOFF_RUNS)/ci
+	$(METAL_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(METAL_SIGNOFF_RUNS)/ci
 
 metal-checks: metal-check-scan metal-check-reset metal-check-targets metal-check-targets-test metal-check-vt \
   metal-check-paths metal-check-spares metal-check-spares-test metal-counter-case metal-counter-case-base \
