@@ -59,6 +59,10 @@ Known limits and estimates
 Open items
 ----------
 
+* A write issued to the core domain at the ``axi_clk`` edge that first
+  samples ``s_axi_aresetn`` low can be performed twice, which counts a
+  refused configuration write twice in ``CONFIG_ERRORS``, and this release
+  keeps the fault (the 1.2.1 RTL mends it).
 * Five surviving mutants (1, 6, 28, 102 and 112) are neither killed nor
   proved. No port test can see them, and each proof ran out of its budget
   undecided, so ``make equiv-mutants`` fails. They stand in

@@ -79,6 +79,10 @@ What was checked
 Known limits and open items
 ---------------------------
 
+* A write issued to the core domain at the ``axi_clk`` edge that first
+  samples ``s_axi_aresetn`` low can be performed twice, which counts a
+  refused configuration write twice in ``CONFIG_ERRORS``, and this release
+  keeps the fault (the 1.2.1 RTL mends it).
 * The memories are typical-only abstract models, so memory paths, power and
   IR drop are estimates, and the chip must merge their layout.
 * The ECO stage does not repair hold after its final detailed route and

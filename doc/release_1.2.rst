@@ -66,6 +66,10 @@ LEF pins                                       1.0's 678         678            
 Known misses
 ------------
 
+* A write issued to the core domain at the ``axi_clk`` edge that first
+  samples ``s_axi_aresetn`` low can be performed twice, which counts a
+  refused configuration write twice in ``CONFIG_ERRORS``, and this release
+  keeps the fault (the 1.2.1 RTL mends it).
 * Port budgets. The constraints count each port budget from the register
   whose clock arrival lies nearest the mean. The tie wires move the mean
   ``clk`` arrival at SS by a few thousandths of a ps, which takes another

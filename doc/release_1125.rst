@@ -81,6 +81,10 @@ What was checked
 Known limits and open items
 ---------------------------
 
+* A write issued to the core domain at the ``axi_clk`` edge that first
+  samples ``s_axi_aresetn`` low can be performed twice, which counts a
+  refused configuration write twice in ``CONFIG_ERRORS``, and this release
+  keeps the fault (the 1.2.1 RTL mends it).
 * Hold at FF is +8.2 ps at sign-off, under the 10 ps margin that the
   flow's repair meets on its own parasitics (+10.2 ps there).
 * The memories are typical-only abstract models, so memory paths, power and
