@@ -703,7 +703,7 @@ Status: the function passes its tests, but no 1.2.1 layout meets both
 setup and the router's rules yet, so 1.2.1 is not signed off (Timing and
 Route, below, and the record "Release 1.2.1: metal fix stage on the 1.2
 layout"). The current patch routes to about 20 violations among the counter
-flops on M1 to M3.
+flops on M1 to M3, none of them on the mend of the AXI request (below).
 
 Patch
 ~~~~~
@@ -712,8 +712,9 @@ The paper plan of 1.2 (section Sizing case) is made again from the 1.2
 final netlist and DEF by ``scripts/spare_fix_plan.py``, which also writes it
 as a machine-readable patch, ``metal/counter_fix.json``: cells with their
 pins, and nets as new (named ``mfix_*``), branched (an existing net that
-gains a spare input), cut (a net whose driver now drives only a gate of the
-fix, which drives the old net) or tie (a used cluster's tie net, which
+gains an input), cut (a net whose driver now drives only a gate of the fix,
+which drives the old net), detached (a net that an input leaves, with only
+the wiring on that pin removed) or tie (a used cluster's tie net, which
 loses the pins that the fix takes). ``make metal-plan`` fails if the
 committed patch is not what the generator gives on the 1.2 layout. The
 generator simulates each counter's logic with the planned gates on 16,384
@@ -768,12 +769,28 @@ D as the cuts leave it; a plan in which a cut stopped the carry of bits 10
 and 13 under XOR2x1 hold gates had passed an earlier form of it and failed
 the gate-level case (run metal-14).
 
+Release 1.2.1 also mends a fault at an AXI reset. The AXI front end
+cleared its request flop ``req_valid`` only by the registered AXI reset, so
+at the ``axi_clk`` edge that first samples ``s_axi_aresetn`` low it could
+still raise a request, which the core domain then performed at the next two
+``clk`` edges, once at each (a refused configuration write counted twice in
+``CONFIG_ERRORS``). In the 1.2.1 RTL the flop is cleared by the port or its
+registered copy, as the response flops are. In the netlist its D pin is
+driven by the AND3x1 ``_079165_``, whose input B takes the registered reset
+(``net643``). The patch moves that input onto ``_017524_``, the AND2x2
+``_058922_`` of the port and its registered copy that already clears the
+responses (``--move-pin``, ``METAL_MOVE_PIN``), so no cell is used. The
+generator checks that both gates are ANDs in the Liberty and that
+``_017524_`` is an AND of the pin's own net. ``net643`` loses only its via
+onto the pin (a detached net) and is not routed again.
+
 The patch takes 29 spares in 7 clusters: 12 OR4x1, 4 OR2x2, 4 AO21x1,
-4 INVx1, 4 XOR2x1 and 1 NOR2x1, and names 83 nets: 29 new, 34 branched
-(the ``QN`` nets of bits 31:16 of both counters, ``_027503_`` and
-``_007885_``), 13 cut (the D nets of 10 ``FRAMING_ERRORS`` bits,
-``_017618_``, ``_026067_`` and ``_034957_``) and 7 tie nets. The spare table of the hand-off set is to mark each used cell
-with its gate.
+4 INVx1, 4 XOR2x1 and 1 NOR2x1, and names 85 nets: 29 new, 35 branched
+(the ``QN`` nets of bits 31:16 of both counters, ``_027503_``,
+``_007885_`` and ``_017524_``), 13 cut (the D nets of 10 ``FRAMING_ERRORS``
+bits, ``_017618_``, ``_026067_`` and ``_034957_``), 1 detached
+(``net643``) and 7 tie nets. The spare table of the hand-off set is to mark
+each used cell with its gate.
 
 Timing
 ~~~~~~
@@ -835,9 +852,11 @@ and saves a result per step:
    ``flow/metal/route.tcl``). Every net that the patch does not name is
    held as fixed special wiring. A cut net loses every M1 to M3 shape and
    via on its old driver's pin, and the new driver is routed to each piece
-   that remains. A branched net's 1.2 wiring is held on a net of its own,
+   that remains. A detached net loses only the shapes and vias on the pin
+   that leaves it, must still join its other pins as one piece, and is held
+   with the rest. A branched net's 1.2 wiring is held on a net of its own,
    and its branch is a temporary two-pin net from a piece of that wiring
-   (or, for seven nets, from the net's pin nearest the spare) to the spare
+   (or, for seven nets, from the net's pin nearest the spare) to the added
    input. New nets and the used clusters' tie nets are routed whole, the
    tie nets with 1.2's spacing rule. Keep-outs block the tracks beside held
    clock wires and guarded nets near the fix, and beside the crossing nets
@@ -848,7 +867,8 @@ and saves a result per step:
    after the splice; any other violation counts.
 #. Splice (``flow/metal_splice.py``): the routed wiring goes into the 1.2
    DEF, a branch is appended to its net's 1.2 wiring, which stays byte for
-   byte, and the step stops on an open or a short.
+   byte, and the step stops on an open or a short, or where a cut or
+   detached net still touches the pin that left it.
 #. Final (``flow/metal/final.tcl``): extraction and timing of the spliced
    layout against the bars above, before the final database is written.
 

@@ -29,6 +29,11 @@ METAL_CUTS         := FRAMING_ERRORS=_017618_,_026067_@carry
 # OR3x1, low while they are all ones, +128 ps in 1.2), which the plan checks on every pattern:
 # it stands for that half's detect tree, so bits 15:0 need no branch (run metal-18)
 METAL_LOW_DETECT   := CONFIG_ERRORS=_027503_
+# The AXI request falls at the first edge that samples s_axi_aresetn: the AND3 at the D pin of
+# u_axi.req_valid (_079165_) takes _017524_, the AND of the port and its registered copy that
+# already clears the AXI responses, in place of the registered copy alone (net643). No cell is
+# added, and net643 loses only its via onto that pin.
+METAL_MOVE_PIN     := _079165_/B=_017524_
 # Branches that start on their net's nearest pin: on its wire, the router left line-end
 # faults beside held neighbours that it could not clear (run metal-05)
 METAL_PIN_TAPS     := _000711_ _000723_ _000721_ _000693_ _000685_ _000681_ _000695_
@@ -80,7 +85,7 @@ $(METAL_PLAN)/counter_fix.json: $(METAL_RESULTS)/metal_plan.stamp
 	@$(PYTHON) scripts/spare_fix_plan.py --netlist $(METAL_START).v --def $(METAL_START).def \
 	  --liberty $(flow_platform)/lib/NLDM --output $(@D)/counter_fix.rst --patch $@.new \
 	  $(addprefix --hold-at-d ,$(METAL_HOLD_AT_D)) $(addprefix --cut ,$(METAL_CUTS)) \
-	  $(addprefix --low-detect ,$(METAL_LOW_DETECT)) \
+	  $(addprefix --low-detect ,$(METAL_LOW_DETECT)) $(addprefix --move-pin ,$(METAL_MOVE_PIN)) \
 	  > $(METAL_RESULTS)/logs/plan.log 2>&1 || (tail -n 20 $(METAL_RESULTS)/logs/plan.log; exit 1)
 	@diff metal/counter_fix.json $@.new || (echo "FAIL: metal/counter_fix.json is not the patch of this layout"; exit 1)
 	@mv $@.new $@

@@ -66,6 +66,55 @@ def cut_net(lines, nets, components, masters, widths, vias, rules, entry):
             "pieces": pieces}
 
 
+def detach_net(lines, nets, components, masters, widths, vias, rules, entry):
+    """Wiring that a net loses where a load pin leaves it: the shapes on that pin's own layer and the vias
+    onto it. The rest of the net must still join its other pins as one piece."""
+    name = entry["name"]
+    if name not in nets:
+        raise WireError(f"detached net {name} is not in the DEF")
+    pins, rule, wiring = def_wires.net_head(lines, *nets[name])
+    gone = [tuple(pin) for pin in entry["removed"]]
+    for pin in gone:
+        if pin not in pins:
+            raise WireError(f"{name} has no pin {pin[0]}/{pin[1]}")
+    shapes_of_gone = [shape for pin in gone for shape in def_wires.pin_shapes(components, masters, *pin)]
+    elements = {}
+    removed = []
+    for number in wiring:
+        shapes = def_wires.element_shapes(lines[number], widths, vias, rules.get(rule))
+        if any(layer == pin_layer and def_wires.touch(box, pin_box)
+               for layer, box in shapes for pin_layer, pin_box in shapes_of_gone):
+            layers = {layer for layer, _ in shapes}
+            if not layers <= FIX_LAYERS:
+                raise WireError(f"{name}: wiring on {sorted(layers)} touches the pin that leaves it")
+            removed.append(number)
+        else:
+            elements[number] = shapes
+    if not removed:
+        raise WireError(f"{name}: no wiring lands on {', '.join('/'.join(pin) for pin in gone)}")
+
+    # PIECES
+    items = [(("wire", number), layer, box) for number, shapes in elements.items() for layer, box in shapes]
+    for pin in pins:
+        if pin not in gone:
+            items += [(("pin",) + pin, layer, box) for layer, box in def_wires.pin_shapes(components, masters, *pin)]
+    joined = 0
+    for group in def_wires.groups(items):
+        group_wires = sorted({key[1] for key in group if key[0] == "wire"})
+        if any(key[0] == "pin" for key in group):
+            joined += 1
+            continue
+        layers = {layer for number in group_wires for layer, _ in elements[number]}
+        if not layers <= FIX_LAYERS:
+            raise WireError(f"{name}: a piece on {sorted(layers)} reaches no pin once the load leaves")
+        removed += group_wires
+    if joined != 1:
+        raise WireError(f"{name}: {joined} pieces remain once {', '.join('/'.join(pin) for pin in gone)} "
+                        "leaves, and a detached net is not routed again")
+    return {"removed": [lines[number].strip() for number in sorted(removed)], "removed_lines": sorted(removed),
+            "pieces": [], "detached": [list(pin) for pin in gone]}
+
+
 def driver_of(lines, nets, components, masters, name):
     pins, _, _ = def_wires.net_head(lines, *nets[name])
     drivers = [pin for pin in pins if pin[0] in components
@@ -222,6 +271,16 @@ def scratch_layout(lines, nets, patch, cuts, taps, raw):
             replace[name] = [net_text(name, [pin for pin in pins if pin not in gone], raw, options + " ;")]
             route.append(f"{name} tie")
             continue
+        if entry["kind"] == "detached":
+            gone = {tuple(pin) for pin in entry["removed"]}
+            dropped = set(cuts[name]["removed_lines"])
+            body = [lines[number] for number in wiring if number not in dropped]
+            if body and not body[0].strip().startswith("+ ROUTED"):
+                body[0] = body[0].replace("NEW ", "+ ROUTED ", 1)
+            if not body[-1].rstrip().endswith(";"):
+                body[-1] = body[-1].rstrip() + " ;"
+            replace[name] = [net_text(name, [pin for pin in pins if pin not in gone], raw, options)] + body
+            continue
         if entry["kind"] == "branched":
             kept = ([tuple(taps[name]["pin"])] if "pin" in taps[name] else []) + [tuple(pin) for pin in entry["added"]]
             dropped = set()
@@ -309,6 +368,8 @@ def main():
                 raise WireError(f"spare {cell['instance']} is not placed in {args.def_file}")
         cuts = {entry["name"]: cut_net(lines, nets, components, masters, widths, vias, rules, entry)
                 for entry in patch["nets"] if entry["kind"] == "cut"}
+        cuts.update({entry["name"]: detach_net(lines, nets, components, masters, widths, vias, rules, entry)
+                     for entry in patch["nets"] if entry["kind"] == "detached"})
         drivers = {entry["name"]: driver_of(lines, nets, components, masters, entry["name"])
                    for entry in patch["nets"] if entry["kind"] == "branched"}
         pin_nets = set(args.pin_tap)
@@ -335,6 +396,10 @@ def main():
     Path(args.boxes).write_text("# x0 y0 x1 y1 (nm), regions of the fix's wires\n" +
                                 "".join(f"{x0} {y0} {x1} {y1}\n" for x0, y0, x1, y1 in boxes))
     for name, cut in cuts.items():
+        if "detached" in cut:
+            print(f"detached net {name}: {len(cut['removed'])} wiring elements off "
+                  f"{', '.join('/'.join(pin) for pin in cut['detached'])}, the rest held as it is")
+            continue
         print(f"cut net {name}: {len(cut['removed'])} wiring elements off the old driver, "
               f"{len(cut['pieces'])} pieces to join, at {', '.join('/'.join(p['target']) for p in cut['pieces'])}")
     print(f"{len(boxes)} regions for the keep-outs")

@@ -43,6 +43,23 @@ def as_continuation(body):
     return [re.sub(r"^(\s*)\+ ROUTED ", r"\1NEW ", line) for line in body]
 
 
+def detached_wiring(base, base_nets, entry, cut, raw):
+    """A net that a load pin leaves keeps its 1.2 wiring but for the lines on that pin."""
+    name = entry["name"]
+    pins, _, wiring = def_wires.net_head(base, *base_nets[name])
+    removed = set(cut["removed_lines"])
+    if [base[number].strip() for number in sorted(removed)] != cut["removed"]:
+        raise WireError(f"detached net {name}: the base layout is not the one that was prepared")
+    old = [base[number] for number in wiring if number not in removed]
+    if not old:
+        raise WireError(f"detached net {name} keeps no wiring")
+    old[-1] = re.sub(r"\s*;\s*$", "", old[-1])
+    if not old[0].strip().startswith("+ ROUTED"):
+        old[0] = old[0].replace("NEW ", "+ ROUTED ", 1)
+    kept = [pin for pin in pins if list(pin) not in entry["removed"]]
+    return [head_text(name, kept, raw)] + old[:-1] + [old[-1] + " ;"]
+
+
 def splice(base, routed, patch, cuts, raw):
     base_nets = def_wires.statements(base, "NETS")
     routed_nets = def_wires.statements(routed, "NETS")
@@ -50,6 +67,9 @@ def splice(base, routed, patch, cuts, raw):
     for entry in patch["nets"]:
         name = entry["name"]
         kinds[name] = entry["kind"]
+        if entry["kind"] == "detached":
+            replace[name] = detached_wiring(base, base_nets, entry, cuts[name], raw)
+            continue
         if name not in routed_nets:
             raise WireError(f"{name} is not in the routed layout")
         routed_pins, _, _ = def_wires.net_head(routed, *routed_nets[name])
@@ -115,7 +135,9 @@ def net_shapes(lines, first, last, widths, vias, rules):
 def check_opens(lines, nets, kinds, components, masters, widths, vias, rules, patch):
     """Every pin of each net that the fix touched is joined to the others, and no old driver stays on a cut net."""
     problems = []
-    old_drivers = {entry["name"]: tuple(entry["old_driver"]) for entry in patch["nets"] if entry["kind"] == "cut"}
+    old_drivers = {entry["name"]: [tuple(entry["old_driver"])] for entry in patch["nets"] if entry["kind"] == "cut"}
+    old_drivers.update({entry["name"]: [tuple(pin) for pin in entry["removed"]]
+                        for entry in patch["nets"] if entry["kind"] == "detached"})
     for name in kinds:
         pins, _, _ = def_wires.net_head(lines, *nets[name])
         items = [(("wire", number), layer, box) for number, (layer, box) in
@@ -128,11 +150,11 @@ def check_opens(lines, nets, kinds, components, masters, widths, vias, rules, pa
             pieces = "; ".join(", ".join("/".join(key[1:]) for key in group if key[0] == "pin")
                                for group in joined)
             problems.append(f"open on {name}: {len(joined)} pieces ({pieces})")
-        if name in old_drivers:
-            driver = def_wires.pin_shapes(components, masters, *old_drivers[name])
+        for pin in old_drivers.get(name, []):
+            shapes = def_wires.pin_shapes(components, masters, *pin)
             if any(layer == pin_layer and def_wires.touch(box, pin_box)
-                   for _, layer, box in items for pin_layer, pin_box in driver):
-                problems.append(f"cut net {name} still touches its old driver {'/'.join(old_drivers[name])}")
+                   for _, layer, box in items for pin_layer, pin_box in shapes):
+                problems.append(f"{kinds[name]} net {name} still touches {'/'.join(pin)}, which left it")
     return problems
 
 
@@ -230,7 +252,7 @@ def main():
         base_nets = def_wires.statements(base, "NETS")
         base_wires = {}
         for name in kinds:
-            if name in base_nets and kinds[name] in ("branched", "cut"):
+            if name in base_nets and kinds[name] in ("branched", "cut", "detached"):
                 _, _, wiring = def_wires.net_head(base, *base_nets[name])
                 base_wires[name] = {base[number].strip().rstrip(" ;") for number in wiring}
         problems = check_opens(out, nets, kinds, components, masters, widths, vias, rules, patch)
@@ -239,9 +261,10 @@ def main():
         problems += shorts
     except (WireError, KeyError, ValueError) as error:
         sys.exit(f"FAIL: {error}")
-    counts = {kind: sum(1 for value in kinds.values() if value == kind) for kind in ("new", "branched", "cut", "tie")}
+    counts = {kind: sum(1 for value in kinds.values() if value == kind)
+              for kind in ("new", "branched", "cut", "tie", "detached")}
     lines = [f"Fix splice: {len(kinds)} nets ({counts['new']} new, {counts['branched']} branched, "
-             f"{counts['cut']} cut, {counts['tie']} tie)",
+             f"{counts['cut']} cut, {counts['tie']} tie, {counts['detached']} detached)",
              f"Opens and shorts checked: {new_count} new shapes against {other_count} shapes of other nets and pins",
              f"Opens and shorts: {len(problems)}"] + [f"  {problem}" for problem in problems]
     Path(args.report).write_text("\n".join(lines) + "\n")

@@ -46,7 +46,7 @@ def targets(patch):
         elif kind == "cut":
             put(net["new_driver"], net["name"])
             removed.add((net["name"], tuple(net["old_driver"])))
-        elif kind == "tie":
+        elif kind in ("tie", "detached"):
             removed.update((net["name"], tuple(pin)) for pin in net["removed"])
         else:
             raise ValueError(f"net {net.get('name')} of unknown kind {kind}")

@@ -60,7 +60,8 @@ def apply_patch(netlist, patch, path):
         elif net["kind"] == "cut":
             connect(*net["new_driver"], net["name"])
     for net in patch["nets"]:
-        moved = {"cut": [net.get("old_driver")], "tie": net.get("removed", [])}.get(net["kind"], [])
+        moved = {"cut": [net.get("old_driver")], "tie": net.get("removed", []),
+                 "detached": net.get("removed", [])}.get(net["kind"], [])
         for instance, pin in moved:
             if assigned.get((instance, pin), net["name"]) == net["name"]:
                 raise CaseError(f"the patch takes pin {pin} of {instance} off {net['name']} and puts it on no other net")

@@ -1576,6 +1576,19 @@ def render(plan):
                          literal(gate.output), ""])
         lines.extend(table(["Pin", "Net now", "Net after the fix", "Note"], rows))
 
+    if plan.moves:
+        heading(lines, "Pin moves", "-")
+        lines.append(
+            "Each moved pin is an input of an AND gate. It leaves its net for an existing AND of that "
+            "net with others, so that the gate's output also needs those nets high. The pin's old net "
+            "loses only the wiring on that pin, and no cell is added.")
+        lines.append("")
+        rows = [[literal(f"{move.instance}/{move.pin}"), literal(move.old), literal(move.new),
+                 f"{literal(move.driver[0])} ({base_master(plan.netlist.instances[move.driver[0]].master)})",
+                 ", ".join(literal(net) for net in move.others)] for move in plan.moves]
+        lines.extend(table(["Pin", "Net now", "Net after the fix", "Driver of that net", "Also needed high"],
+                           rows))
+
     heading(lines, "Totals", "-")
     rows = []
     for kind in sorted({spare_kind(gate.spare) for gate in plan.gates}):
@@ -1677,7 +1690,57 @@ def make_plan(arguments):
     for counter in counters:
         verify(netlist, counter, [gate for gate in plan.gates if gate.counter is counter], patterns)
     plan.reasons = group_reasons(counters, best, results)
+    plan.moves = [given_move(netlist, text) for text in arguments.move_pin or []]
     return plan
+
+
+# PIN MOVES
+class Move:
+    def __init__(self, instance, pin, old, new, driver, others):
+        self.instance = instance
+        self.pin = pin
+        self.old = old            # the pin's net in the netlist
+        self.new = new            # the AND of old and others, which the pin takes instead
+        self.driver = driver
+        self.others = others
+
+
+def is_and(cell):
+    """True when the cell's one output is the AND of all its inputs."""
+    inputs = cell.inputs() if cell else []
+    if not inputs or list(cell.compiled) != [GATE_OUTPUT]:
+        return False
+    for row in range(1 << len(inputs)):
+        values = {pin: -((row >> index) & 1) for index, pin in enumerate(inputs)}
+        if eval(cell.compiled[GATE_OUTPUT], {}, {"v": values}) & 1 != int(row == (1 << len(inputs)) - 1):
+            return False
+    return True
+
+
+def given_move(netlist, text):
+    """An input of an AND gate that takes, in place of its net, an existing AND of that net with others,
+    so that the gate's output also needs the others high. No cell is added."""
+    target, _, new = text.partition("=")
+    instance, _, pin = target.rpartition("/")
+    gate = netlist.instances.get(instance)
+    if gate is None or not new or not pin:
+        raise PlanError(f"--move-pin {text}: give INSTANCE/PIN=NET of the netlist")
+    if not is_and(gate.cell) or pin not in gate.cell.inputs():
+        raise PlanError(f"--move-pin {text}: {instance} ({gate.master}) is not an AND gate with input {pin}")
+    old = gate.pins.get(pin)
+    driver = netlist.drivers.get(new)
+    if not driver or not driver[0]:
+        raise PlanError(f"--move-pin {text}: {new} has no gate driver")
+    source = netlist.instances[driver[0]]
+    if not is_and(source.cell):
+        raise PlanError(f"--move-pin {text}: {new} is driven by {source.master}, not an AND gate")
+    inputs = [source.pins[name] for name in source.cell.inputs()]
+    if old not in inputs:
+        raise PlanError(f"--move-pin {text}: {new} is not an AND of {old}, the pin's net")
+    if new in gate.pins.values():
+        raise PlanError(f"--move-pin {text}: {instance} already reads {new}")
+    others = [net for net in inputs if net != old]
+    return Move(instance, pin, old, new, driver, others)
 
 
 # MACHINE-READABLE PATCH
@@ -1744,6 +1807,9 @@ def patch_data(plan):
     nets += [{"name": name, "kind": "branched", "added": added} for name, added in branched.items()]
     nets += cut_nets
     nets += [{"name": name, "kind": "tie", "removed": removed} for name, removed in ties.items()]
+    for move in plan.moves:
+        nets.append({"name": move.new, "kind": "branched", "added": [[move.instance, move.pin]]})
+        nets.append({"name": move.old, "kind": "detached", "removed": [[move.instance, move.pin]]})
     names = [net["name"] for net in nets]
     if len(set(names)) != len(names):
         raise PlanError("the patch names a net twice")
@@ -1766,6 +1832,9 @@ def main(argv=None):
     parser.add_argument("--low-detect", action="append", metavar="COUNTER=NET",
                         help="take this net of the counter's own logic, which the plan checks to be the all-ones "
                              "detect of bits 15:0, in place of that half's detect tree")
+    parser.add_argument("--move-pin", action="append", metavar="INSTANCE/PIN=NET",
+                        help="move this input of an AND gate onto NET, an existing AND of the pin's own net "
+                             "with other nets, so that the gate also needs those high")
     flow_home = os.environ.get("FLOW_HOME", "")
     parser.add_argument("--liberty", default=f"{flow_home}/platforms/asap7/lib/NLDM" if flow_home else "",
                         help="folder of the ASAP7 NLDM Liberty files")
@@ -1795,6 +1864,9 @@ def main(argv=None):
             cuts = (f"none in the enable {counter.enable_cut.net}, held at the D pins of bits "
                     f"{bit_ranges(counter.hold_bits)}" + (f", cut {cuts}" if cuts else ""))
         print(f"{counter.label}: reset {counter.reset[0]}, cut {cuts}, {cells} cells")
+    for move in plan.moves:
+        print(f"pin move: {move.instance}/{move.pin} from {move.old} to {move.new} "
+              f"(AND of {', '.join([move.old] + move.others)}), no cell")
     longest, total = objective(plan.layout, plan.gates)
     print(f"longest distance {um(longest)} um, total {um(total)} um; wrote {label(output)}")
     return 0

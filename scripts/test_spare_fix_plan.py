@@ -266,6 +266,50 @@ def detect_cases(folder):
     return failures, 3
 
 
+def request_gates(instances):
+    """An AND3 whose input B reads rst_q, and an AND2 of rst_q and the framing flag (rst_and), which
+    that input may take instead."""
+    place = (46.0, 4.0)
+    instances.append(("AND2x2" + CELL, "reset_and", {"A": "rst_q", "B": "framing_flag", "Y": "rst_and"}, place))
+    instances.append(("AND3x1" + CELL, "request_gate", {"A": "accept", "B": "rst_q", "C": "req_write",
+                                                        "Y": "request_d"}, place))
+    instances.append(("BUFx2" + CELL, "request_load", {"A": "request_d", "Y": "request_out"}, place))
+    instances.append(("BUFx2" + CELL, "reset_and_load", {"A": "rst_and", "Y": "rst_and_out"}, place))
+    return instances
+
+
+def move_cases(folder):
+    """An AND gate's input moves onto an existing AND of its net: the patch branches the new net and
+    detaches the old one, and moves onto other kinds of net fail."""
+    failures = 0
+    instances = request_gates(build())
+    write_netlist(instances, folder / "move.v")
+    write_layout(instances, folder / "move.def")
+    output, patch = folder / "move.rst", folder / "move.json"
+    status, message = run(folder / "move.v", folder / "move.def", output, "--hold-at-d", "FRAMING_ERRORS",
+                          "--move-pin", "request_gate/B=rst_and", "--patch", str(patch))
+    data = json.loads(patch.read_text()) if status == 0 and patch.exists() else {"nets": []}
+    kinds = {(net["name"], net["kind"]): net for net in data["nets"]}
+    text = output.read_text() if status == 0 and output.exists() else ""
+    good = (status == 0 and kinds.get(("rst_and", "branched"), {}).get("added") == [["request_gate", "B"]]
+            and kinds.get(("rst_q", "detached"), {}).get("removed") == [["request_gate", "B"]]
+            and "``request_gate/B``" in text)
+    print(f"{'pass' if good else 'FAIL'}: request_gate/B moves from rst_q onto rst_and ({message or 'no error'})")
+    failures += not good
+    cases = [("onto a buffer of an AND of the pin's net", "request_gate/B=rst_and_out", "is not an AND of rst_q"),
+             ("of an OR4's input", "config_enable/A=rst_and", "is not an AND gate with input A"),
+             ("onto an AND without the pin's net", "request_gate/A=rst_and", "is not an AND of accept"),
+             ("of a pin that the gate lacks", "request_gate/D=rst_and", "is not an AND gate with input D")]
+    for name, move, expected in cases:
+        output = folder / "move_broken.rst"
+        output.unlink(missing_ok=True)
+        status, message = run(folder / "move.v", folder / "move.def", output, "--move-pin", move)
+        good = status == 1 and expected in message and not output.exists()
+        print(f"{'pass' if good else 'FAIL'}: a move {name} fails ({message or 'no error'})")
+        failures += not good
+    return failures, 1 + len(cases)
+
+
 def run(netlist, layout, output, *options):
     errors = io.StringIO()
     with contextlib.redirect_stdout(io.StringIO()), contextlib.redirect_stderr(errors):
@@ -487,7 +531,9 @@ def main():
         failures += cut_failures
         detect_failures, detect_count = detect_cases(folder)
         failures += detect_failures
-    total = 3 + len(broken) + hold_count + cut_count + detect_count
+        move_failures, move_count = move_cases(folder)
+        failures += move_failures
+    total = 3 + len(broken) + hold_count + cut_count + detect_count + move_count
     print(f"{failures} of {total} cases failed" if failures else f"all {total} cases pass")
     return 1 if failures else 0
 

@@ -79,9 +79,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The patch's nets: 29 new, 34 branched (the QN nets of bits 31:16 of both counters, the
-# CONFIG_ERRORS detect of bits 15:0 and the reset), 13 cut (10 FRAMING_ERRORS D nets, two
-# carries of its increment and the CONFIG_ERRORS enable) and the tie nets of 7 clusters
+# The patch's nets: 29 new, 35 branched (the QN nets of bits 31:16 of both counters, the
+# CONFIG_ERRORS detect of bits 15:0, the reset, and the AXI reset AND that the request flop
+# takes), 13 cut (10 FRAMING_ERRORS D nets, two carries of its increment and the
+# CONFIG_ERRORS enable), the registered AXI reset that leaves that flop, and the tie nets of
+# 7 clusters
 [[goal]]
 figure = "nets_rerouted"
-max = 83
+max = 85
