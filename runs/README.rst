@@ -579,3 +579,19 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 2
      - 21
      - 8174.3
+   * - metal-20, the pin move of the AXI request flop alone, by hand (metal_layout)
+     - splice
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 8174.3
+   * - metal-21, the stage with the pin move in the patch (metal_layout)
+     - detailed route, failed
+     - -
+     - -
+     - -
+     - 2
+     - 19
+     - 8174.3

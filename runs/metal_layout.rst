@@ -450,3 +450,73 @@ metal-18 round by round (29, 26, 35, 41, 20, 19, 20 and 17 violations) and
 failed with 21, in 24 minutes; its rip-up rounds take longer than those of
 the larger patches because each starts from fewer nets with more
 violations left around them.
+
+metal-20: the AXI request at the first edge of an AXI reset, by hand
+--------------------------------------------------------------------
+
+Release 1.2.1's RTL now clears ``u_axi.req_valid`` by the port
+``s_axi_aresetn`` or its registered copy (commit ``8aab1cc``), after the
+bench tests ``axi_reset_scale`` and ``axi_reset_window`` saw
+``CONFIG_ERRORS`` grow by 2 on one refused write. In the 1.2 netlist the
+flop's D pin is driven by the AND3x1 ``_079165_``, whose input B reads
+``net643``, the registered reset after ``rebuffer643``. The AND2x2
+``_058922_`` already gives the AND of ``net643`` and ``net3401`` (the
+port after its input buffer) on ``_017524_``, which clears the response
+flops. The patch moves that input onto ``_017524_``
+(``METAL_MOVE_PIN``): no cell, one branch, and ``net643`` loses only its
+via onto the pin (a detached net, whose M2 wire over the pin stays).
+
+The pin move alone, as a two-net patch routed by the stage's own scripts
+in a scratch folder (one-off, 4 threads):
+
+* global route without overflow, detailed route with 0 violations: one
+  branch, 3 um of M2 and 6 um of M3 with 5 vias, from ``_017524_``'s M2
+  wire at (93.65, 155.36) um to the pin at (91.21, 148.50) um;
+* the splice: 0 opens and shorts in 25 new shapes against 1,080 shapes of
+  other nets and pins;
+* the splice's new check, seen to fail once: given a cut file in which
+  ``net643`` keeps its via, it reports "detached net net643 still touches
+  _079165_/B, which left it" and writes no layout.
+
+Timing before and after, each on the flow's own extraction of the whole
+layout (one-off sessions, ``func`` mode):
+
+===========================================  ====================  ====================
+Path                                         1.2                   Pin move
+===========================================  ====================  ====================
+``req_valid`` D, setup at SS                 +407.19 ps            +407.18 ps
+``req_valid`` D, hold at FF                  +50.97 ps             +50.97 ps
+AXI4-Lite in (``s_axi_aresetn``), setup SS   +515.31 ps            +507.25 ps
+AXI4-Lite in, hold at FF                     +10.68 ps             +10.68 ps
+``axi_clk`` to ``clk``, setup SS / hold FF   +16.96 / +34.44 ps    +16.96 / +34.44 ps
+``clk`` to ``axi_clk``, setup SS / hold FF   +227.32 / +15.15 ps   +227.32 / +15.15 ps
+Through ``net643``, hold at FF               +92.39 ps             +91.26 ps
+===========================================  ====================  ====================
+
+The branch and its pin load ``_058922_``, which lies on the port's worst
+path, into ``s_axi_rdata[30]``, so the AXI4-Lite input setup slack falls by
+8.1 ps, with 507 ps left, where 1.2.1's bar is 0.5 ps from 1.2's. No other
+net carries the AND of the port and its registered copy, and a spare gate
+would have to tap the same port tree, so the item is listed as open
+(``signoff/pending``).
+
+metal-21: the stage on the patch with the pin move
+--------------------------------------------------
+
+``make metal-flow`` with the pin move in the patch (29 spares, 85 nets:
+29 new, 35 branched, 13 cut, 1 detached and 7 tie) routed 84 nets, the
+detached ``net643`` being held as it is. The rip-up rounds went 29, 31,
+21, 20, 18, 19, 22 and 24 violations on 9 to 17 nets, and the step failed
+with 19, in 41 minutes beside other runs on the machine::
+
+   Fix route: 84 nets routed on M1 to M3, 60928 nets held
+   Rip-up rounds: 8
+   Router violations: 19
+
+Every one of them lies on ``FRAMING_ERRORS``'s fix, at the same spots as
+in metal-18 and metal-19: the D nets of bits 0 to 2, 9 and 10 and their
+new wires, the cut into bit 3 (``_017618_``) and the QN nets ``_000725_``
+and ``_000726_``. The branch of ``_017524_`` meets only its own held 1.2
+wiring, which is one net after the splice. One more net changes the
+router's order of work, so the counters' violations move a little (21
+without the pin move), and 1.2.1 still has no layout.
