@@ -171,7 +171,8 @@ ci: tools-check
 	$(MAKE) mutant-kills eco-src-test eco-design-check eco-model eco-gate-rules eco-signoff-ci
 	$(MAKE) grade-design-check grade-signoff-ci grade-place-check grade-early
 	$(MAKE) spare-signoff-ci spare-check-case spare-fix-plan-test
-	$(MAKE) metal-design-check metal-signoff-ci metal-unit metal-unit-mutants metal-unit-mutants-test metal-mask-list-test \
+	$(MAKE) metal-design-check metal-signoff-ci metal-reset-unmended metal-unit metal-unit-mutants metal-unit-mutants-test \
+	  metal-mask-list-test \
 	  metal-counter-case-test metal-check-case
 
 clean:

@@ -87,3 +87,24 @@ metal-unit-mutants-test: $(METAL_SRC)/patches.txt
 	test "$$(grep -c "SURVIVED" $(METAL_UNIT_DIR)/test/mutants.log)" -eq 1
 	grep -q "^UNIT MUTANTS FAIL: 1 of [0-9]* mutants survived: equivalent$$" $(METAL_UNIT_DIR)/test/mutants.log
 	@echo "METAL UNIT MUTANTS CHECK PASS: the equivalent mutant was reported as the only survivor"
+
+# AXI RESET CASE
+# The bench's tests of a refused write cut by a one-edge AXI reset must fail on a
+# copy without the request mend, where the core counts the write twice, and for
+# that reason: a build or timing fault of the test must not pass for it.
+METAL_UNMENDED := $(METAL_DIR)/unmended
+metal_reset_tests := axi_reset_scale axi_reset_window
+
+.PHONY: metal-reset-unmended
+
+metal-reset-unmended: $(METAL_SRC)/patches.txt
+	eco/copy_sources.sh $(METAL_UNMENDED)/src $(eco_patches) $(filter-out metal/rtl/axi_lite_slave.patch,$(metal_patches))
+	$(MAKE) -C $(METAL_UNMENDED)/src build/sim/obj/bench
+	rm -rf $(METAL_UNMENDED)/runs
+	for test in $(metal_reset_tests); do \
+	  status=0; $(PYTHON) scripts/run_bench.py --binary $(METAL_UNMENDED)/src/build/sim/obj/bench \
+	    --design $(METAL_UNMENDED)/src/design.json --logs $(METAL_UNMENDED)/runs --plusargs +test=$$test || status=$$?; \
+	  test $$status -eq 1 || exit 1; \
+	  grep -q "CONFIG_ERRORS grew by 2 " $(METAL_UNMENDED)/runs/*$$test.log || exit 1; \
+	done
+	@echo "METAL RESET CASE PASS: both tests fail without the request mend, with the write counted twice"

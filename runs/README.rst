@@ -595,3 +595,11 @@ something has a note of its own in this folder. Rows are appended at the end.
      - 2
      - 19
      - 8174.3
+   * - signoff-metal-ci-01, sign-off groups lock to mutants on the 1.2.1 RTL (metal_layout)
+     - sign-off groups
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -520,3 +520,26 @@ and ``_000726_``. The branch of ``_017524_`` meets only its own held 1.2
 wiring, which is one net after the splice. One more net changes the
 router's order of work, so the counters' violations move a little (21
 without the pin move), and 1.2.1 still has no layout.
+
+signoff-metal-ci-01: the sign-off groups on the 1.2.1 RTL
+---------------------------------------------------------
+
+``make metal-signoff-ci`` on commit ``f45d3ee`` (sign-off 1.6d, 4 jobs,
+6 min 38 s) runs the groups of ``mmoe_tower_metal`` that need no layout::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  coverage     3 of 3 items passed, 53 s
+   PASS  bench        14 of 14 items passed, 53 s
+   PASS  mutants      2 of 2 items passed, 396 s
+
+Coverage is 100% of 742 lines and of 344 branches. The mutant run caught
+27 of 30 (90%, bar 85%; 3 proved equivalent, 2 set aside) and 19 of 20 of
+the control mutants (95%, bar 70%). Both AXI reset tests pass, each with
+``CONFIG_ERRORS 0 before, 0 after``. An earlier run of the same groups on
+commit ``3d58668`` passed as well (27 of 30 and 18 of 20 caught).
+
+``make metal-reset-unmended`` builds the copy without the request mend
+(18 patches) and requires both tests to fail with ``CONFIG_ERRORS grew by
+2``; it passes. Seen to fail once: the same loop on a copy with the mend
+(19 patches) stops at ``axi_reset_scale``, which passes there.
